@@ -9,7 +9,7 @@ CONFIG      = signoff/iocu.toml
 include flow/flow.mk
 include model/model.mk
 
-.PHONY: ci views bench early signoff-early
+.PHONY: ci views bench early signoff
 
 # SRAM views without internal and leakage power, made from the kit's files
 VIEWS = $(foreach m,fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46,\
@@ -33,3 +33,15 @@ early: place
 # everything that CI runs, in the order of its cost
 ci: bench place check check-floorplan check-floorplan-fails check-scan check-scan-fails \
 	equivalence-place shift-sim shift-sim-fails xsim xsim-fails early
+
+# The whole flow to GDS, the full sign-off with the functional peak, the
+# shift peak's power and IR drop, the project's own checks on the final
+# layout, and the hand-off views. Each sign-off run has a folder of its own.
+signoff: final
+	$(SIGNOFF) run $(CONFIG) -j 8 --record --out $(IOCU_BUILD)/signoff/iocu
+	$(SIGNOFF) run signoff/iocu_shift.toml --only power,ir -j 8 --out $(IOCU_BUILD)/signoff/iocu_shift
+	$(MAKE) check-floorplan FLOORPLAN_STAGE=6_final
+	$(MAKE) check-scan shift-sim xsim-layout SCAN_STAGE=6_final
+	$(MAKE) check-stagger STAGGER_STAGE=6_final
+	$(MAKE) clock-report CLOCK_STAGE=6_final
+	$(MAKE) handoff

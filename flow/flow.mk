@@ -112,9 +112,12 @@ check:
 	$(FLOW) run RUN_SCRIPT=$(IOCU_ROOT)/flow/check.tcl RUN_LOG_NAME_STEM=3_check \
 	  PLACED_DEF=$(RESULTS)/3_place.def CHECK_SDC=$(FLOW_SDC)
 
-# Floorplan and scan targets against the placed DEF and the flow's settings
+# Floorplan and scan targets against the placed DEF (or FLOORPLAN_STAGE's)
+# and the flow's settings
+FLOORPLAN_STAGE ?= 3_place
+
 check-floorplan:
-	PLACED_DEF=$(RESULTS)/3_place.def FLOW_CONFIG=$(IOCU_ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+	PLACED_DEF=$(RESULTS)/$(FLOORPLAN_STAGE).def FLOW_CONFIG=$(IOCU_ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
 	  $(VIEWER_EXE) -exit -no_init -no_splash -threads $(FLOW_CORES) $(IOCU_ROOT)/scripts/check_floorplan.tcl
 
 # The floorplan check must reject a core pin moved to the south edge
@@ -125,12 +128,15 @@ check-floorplan-fails:
 	! PLACED_DEF=$(FLOW_WORK)/tests/pin_on_wrong_edge.def FLOW_CONFIG=$(IOCU_ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
 	  $(VIEWER_EXE) -exit -no_init -no_splash -threads $(FLOW_CORES) $(IOCU_ROOT)/scripts/check_floorplan.tcl
 
-# Placed design as a small picture for the README
+# Placed or routed design (LAYOUT_STAGE) as a small picture for the README
+LAYOUT_STAGE ?= 3_place
+LAYOUT_IMAGE  = $(if $(filter 6_final,$(LAYOUT_STAGE)),iocu_final,iocu_placed)
+
 layout-image:
 	mkdir -p $(FLOW_WORK)/images
-	PLACED_DEF=$(RESULTS)/3_place.def FLOW_HOME=$(FLOW_HOME) IMAGE=$(FLOW_WORK)/images/iocu_placed.png \
+	PLACED_DEF=$(RESULTS)/$(LAYOUT_STAGE).def FLOW_HOME=$(FLOW_HOME) IMAGE=$(FLOW_WORK)/images/$(LAYOUT_IMAGE).png \
 	  QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -exit -no_init -no_splash $(IOCU_ROOT)/scripts/layout_image.tcl
-	convert $(FLOW_WORK)/images/iocu_placed.png -resize 600x -colors 16 PNG8:$(IOCU_ROOT)/doc/images/iocu_placed.png
+	convert $(FLOW_WORK)/images/$(LAYOUT_IMAGE).png -resize 600x -colors 16 PNG8:$(IOCU_ROOT)/doc/images/$(LAYOUT_IMAGE).png
 
 # the last netlist of this flow, for the equivalence check against the RTL
 PLACED_NETLIST = $(IOCU_BUILD)/equivalence_place/net/iocu.v
@@ -152,7 +158,7 @@ RTL_SOURCES  = rtl/iocu_pkg.sv $(filter-out rtl/iocu_pkg.sv,$(patsubst $(IOCU_RO
 # voltages have the same logic, so simulation copies of a netlist use RVT.
 RVT_ONLY     = sed -E 's/(_ASAP7_75t_)(SL|L)\b/\1R/g'
 
-.PHONY: scan check-scan check-scan-fails shift-netlist shift-sim shift-sim-fails xsim xsim-fails check-stagger
+.PHONY: scan check-scan check-scan-fails shift-netlist shift-sim shift-sim-fails xsim xsim-fails xsim-layout check-stagger
 
 scan: place
 	grep -E '^(summary|group)' $(SCAN_VIEW)
@@ -209,6 +215,15 @@ xsim: $(NETLIST)
 	  || { grep -E 'X on|RESET|rror' $(XSIM_WORK)/netlist.log; exit 1; }
 	grep 'RESET X' $(XSIM_WORK)/netlist.log
 
+# The same run on the netlist of a layout stage (SCAN_STAGE), with its scan
+# flops, clock trees and repair buffers
+xsim-layout: shift-netlist
+	mkdir -p $(XSIM_WORK)
+	$(call simulate_netlist,reset_x_tb,$(XSIM_WORK)/$(SCAN_STAGE).log,-f $(SIM_CELLS) \
+	  $(SCAN_WORK)/iocu_$(SCAN_STAGE)_rvt.v tests/reset_x_tb.sv) \
+	  || { grep -E 'X on|RESET|rror' $(XSIM_WORK)/$(SCAN_STAGE).log; exit 1; }
+	grep 'RESET X' $(XSIM_WORK)/$(SCAN_STAGE).log
+
 # The reset run must reject a netlist whose snoop valid register has no reset
 xsim-fails: $(NETLIST)
 	mkdir -p $(XSIM_WORK)
@@ -225,3 +240,32 @@ check-stagger:
 	$(FLOW) run RUN_SCRIPT=$(IOCU_ROOT)/scripts/check_stagger.tcl RUN_LOG_NAME_STEM=stagger_fast \
 	  STAGGER_CORNER=fast STAGGER_DEF=$(RESULTS)/$(STAGGER_STAGE).def SHIFT_SDC=$(IOCU_ROOT)/constraints/shift.sdc
 # ---- end of scan ----
+
+# ---- hand-off views ----
+# GDS, LEF, a Liberty model for each corner, netlist, SPEF, both modes'
+# constraints, the chain and group order, and the IR maps of both modes
+HANDOFF      = $(IOCU_BUILD)/handoff
+HANDOFF_WORK = $(FLOW_WORK)/handoff
+# The cell libraries are the platform's lists, which the flow's make expands
+corner_libs  = $$($(if $(filter SS,$(1)),WC,$(if $(filter TT,$(1)),TC,BC))_NLDM_LIB_FILES)
+
+.PHONY: handoff
+
+handoff: final
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/iocu.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/iocu.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/iocu.spef
+	cp $(IOCU_ROOT)/constraints/func.sdc $(HANDOFF)/iocu_func.sdc
+	cp $(IOCU_ROOT)/constraints/shift.sdc $(HANDOFF)/iocu_shift.sdc
+	cp $(SCAN_VIEW) $(HANDOFF)/iocu_scan_chains.txt
+	cp $(IOCU_ROOT)/doc/images/ir_func.png $(IOCU_ROOT)/doc/images/ir_shift.png $(HANDOFF)/
+	$(FLOW) run RUN_SCRIPT=$(IOCU_ROOT)/flow/handoff_lef.tcl RUN_LOG_NAME_STEM=7_handoff_lef \
+	  HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_LEF=$(HANDOFF)/iocu.lef > /dev/null
+	sed '/set_driving_cell/d' $(IOCU_ROOT)/constraints/func.sdc > $(HANDOFF_WORK)/func_model.sdc
+	$(foreach corner,SS TT FF,\
+	  $(FLOW) run RUN_SCRIPT=$(IOCU_ROOT)/flow/handoff_model.tcl RUN_LOG_NAME_STEM=7_handoff_$(corner) \
+	    HANDOFF_CORNER=$(corner) HANDOFF_LIBS='$(call corner_libs,$(corner)) $(wildcard $(SRAM_VIEWS)/*_$(corner).lib)' \
+	    HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SDC=$(HANDOFF_WORK)/func_model.sdc \
+	    HANDOFF_SPEF=$(RESULTS)/6_final.spef HANDOFF_LIB=$(HANDOFF)/iocu_$(corner).lib > /dev/null &&) true
+	ls -l $(HANDOFF)

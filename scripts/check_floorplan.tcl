@@ -76,8 +76,24 @@ foreach inst [concat $cells $macros] {
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {100.0 * $used / $core_area}]
 set target [dict get $settings IOCU_UTILIZATION]
-verdict utilization [expr {$utilization >= $target - 5 && $utilization <= $target + 1}] \
-  [format "%.1f%% (target %s%%, -5/+1)" $utilization $target]
+
+# A routed layout holds fill, tree and repair cells, and the target sized the
+# outline before them, so there the figure is reported without fill and not
+# judged.
+set fill_area 0.0
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    set fill_area [expr {$fill_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+if {$fill_area > 0} {
+  puts [format "%-22s info  %.1f%% without fill, after the tree and repair (target %s%% at placement)" \
+    utilization [expr {100.0 * ($used - $fill_area) / $core_area}] $target]
+} else {
+  verdict utilization [expr {$utilization >= $target - 5 && $utilization <= $target + 1}] \
+    [format "%.1f%% (target %s%%, -5/+1)" $utilization $target]
+}
 
 # Outline: width 1.5 x height
 set die_width [expr {$die_x1 - $die_x0}]

@@ -1,0 +1,3 @@
+# Abstract of the final layout for the chip's floorplan and router
+read_db $::env(HANDOFF_ODB)
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
