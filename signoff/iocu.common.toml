@@ -43,3 +43,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# intended structure of the final netlist
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch_*"]
+reason = "a lock-up latch heads each scan chain, for hold on the shift path from its scan input under the stagger"
+
+[[allow]]
+what = "constant_output"
+names = ["mem_awlen", "mem_awsize", "mem_awburst", "mem_arlen", "mem_arsize", "mem_arburst"]
+reason = "the memory port moves only whole lines as INCR bursts of four 16-byte beats; the fields are kept so that the port is plain AXI4"
+
+[[allow]]
+what = "unread_input"
+names = ["dma*_wlast"]
+reason = "a DMA port counts the W beats of a burst from AWLEN, and WLAST is not checked"
+
+# the only asynchronous input
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+modes = ["func"]
+reason = "core_rst_n is asserted asynchronously and released through the two-stage reset synchronizer on core_clk"
