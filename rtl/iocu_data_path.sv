@@ -518,7 +518,7 @@ module iocu_data_path
   logic [1:0]                 stage_beat;
   logic                       stage_use_slot;
   logic                       stage_use_buffer;
-  logic [63:0]                mask_hold;
+  logic [47:0]                mask_hold;
   logic [2:0]                 write_queue_count;
   logic                       slot_release;
 
@@ -569,13 +569,11 @@ module iocu_data_path
   assign mask_read_address = engine_row;
 
   // merge
-  logic [63:0]           line_mask;
   logic [15:0]           beat_mask;
   logic [DATA_WIDTH-1:0] merged_data;
   logic [15:0]           merged_strobe;
 
-  assign line_mask = (stage_beat == 2'd0) ? mask_read_data[63:0] : mask_hold;
-  assign beat_mask = line_mask[16*stage_beat +: 16];
+  assign beat_mask = (stage_beat == 2'd0) ? mask_read_data[15:0] : mask_hold[16*(stage_beat - 2'd1) +: 16];
 
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
@@ -590,7 +588,7 @@ module iocu_data_path
 
   always_ff @(posedge clk) begin
     if (stage_valid && (stage_beat == 2'd0)) begin
-      mask_hold <= mask_read_data[63:0];
+      mask_hold <= mask_read_data[63:16];
     end
   end
 
