@@ -22,9 +22,9 @@ $(VIEWS) &: flow/scripts/strip_sram_power.py
 
 $(NETLIST): $(VIEWS)
 
-# the testbench and its mutants on the RTL, through the sign-off command
+# the testbench, its mutants and coverage on the RTL, through the sign-off command
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 8 --out $(IOCU_BUILD)/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(IOCU_BUILD)/signoff/bench
 
 # constraints and taps on the placed design
 early: place

@@ -379,9 +379,10 @@ Sizes and margins
 The plan estimated 13,000 flops and 48,000 cells at depth 32, on a
 157 x 104 um die. The design as built is far larger, mostly because of the DMA
 ports. The figures here are measured at depth 26 (run r02) unless they are
-marked as the plan's. The outline is fixed from the measured area at RTL
-freeze, which has not happened yet, so the die below is the one that the
-present RTL gives.
+marked as the plan's. The outline below was derived from the measured area
+and fixed at RTL freeze (commit "RTL freeze"). The floorplan script still
+derives the outline that each new netlist would need and reports it, but the
+die stays at the frozen size.
 
 Tracker depth
 ~~~~~~~~~~~~~
@@ -480,6 +481,20 @@ margin of 2.16 um on every side, and its height is rounded up to two rows
 197.37 x 130.14 = 25,686 um2 at 55.9%. The macros take 7% of the core. After
 placement (run r02) the core is 54.1% full, a little under the 56% that it is
 sized for.
+
+At RTL freeze these figures were frozen:
+
+============================================ ========================================
+item                                         frozen value
+============================================ ========================================
+standard-cell area after synthesis           10,054 um2 (68,856 cells, 17,592 flops)
+macro area                                   1,796 um2 at the LEF outlines
+                                             (1,724 um2 in Liberty)
+die                                          201.69 x 134.46 um
+core                                         197.37 x 130.14 um, 25,686 um2
+============================================ ========================================
+
+The sign-off configuration holds the core to 25,690 um2 as a goal.
 
 Pins per edge
 ~~~~~~~~~~~~~

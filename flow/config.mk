@@ -29,8 +29,10 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(foreach m,$(SRAM_MASTERS),$(SRAM
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Floorplan
-# Outline from the synthesized area. The allowance for repair and the clock
-# tree is a share of the cell area after scan, in percent.
+# The outline was derived from the synthesized area at RTL freeze and is
+# fixed since. The allowance for repair and the clock tree is a share of the
+# cell area after scan, in percent.
+export IOCU_FROZEN_DIE       = 201.690 134.460
 export IOCU_UTILIZATION      = 56
 export IOCU_ASPECT           = 1.5
 export IOCU_REPAIR_ALLOWANCE = 10

@@ -65,12 +65,27 @@ set die_height [expr {ceil($die_height / 0.54) * 0.54}]
 set die_width [expr {$aspect * $die_height}]
 set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
 
+puts [format "Outline: cells %.1f um2, scan %.1f (%d flops), repair %.1f, taps %.1f, macros %.1f" \
+  $cell_area $scan_area $plain_flops $repair_area $tap_area $macro_area]
+puts [format "Outline: core %.1f um2 at %.1f%%, die %.3f x %.3f um from this netlist" \
+  $core_area [expr {100.0 * ($cell_area + $scan_area + $repair_area + $tap_area + $macro_area) / $core_area}] \
+  $die_width $die_height]
+
+# Frozen outline
+# Since RTL freeze the die is the one derived then. A netlist that would
+# need a larger die is reported here, and the outline still stays.
+lassign $::env(IOCU_FROZEN_DIE) frozen_width frozen_height
+if {$die_width > $frozen_width || $die_height > $frozen_height} {
+  puts [format "Outline: this netlist wants %.3f x %.3f um, over the frozen %.3f x %.3f um" \
+    $die_width $die_height $frozen_width $frozen_height]
+}
+set die_width $frozen_width
+set die_height $frozen_height
+set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
+puts [format "Outline: frozen die %.3f x %.3f um, core %.1f um2 at %.1f%%" \
+  $die_width $die_height $core_area \
+  [expr {100.0 * ($cell_area + $scan_area + $repair_area + $tap_area + $macro_area) / $core_area}]]
+
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
-
-puts [format "Outline: cells %.1f um2, scan %.1f (%d flops), repair %.1f, taps %.1f, macros %.1f" \
-  $cell_area $scan_area $plain_flops $repair_area $tap_area $macro_area]
-puts [format "Outline: core %.1f um2 at %.1f%%, die %.3f x %.3f um" \
-  $core_area [expr {100.0 * ($cell_area + $scan_area + $repair_area + $tap_area + $macro_area) / $core_area}] \
-  $die_width $die_height]

@@ -44,6 +44,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# outline frozen at RTL freeze: die 201.69 x 134.46 um, core margin 2.16 um
+[[goal]]
+figure = "core_area_um2"
+max = 25690
+
 # intended structure of the final netlist
 [[allow]]
 what = "latch"

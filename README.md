@@ -34,7 +34,7 @@ south.
 | placed cells | about 48,000 (limit 96,000) | 77,271 | r02 |
 | tracker depth | 24 to 32 | 26 | r01 |
 | utilization | 56% | 54.1% after placement, core sized for 56% | r02 |
-| outline | width 1.5 x height | 201.69 x 134.46 um | r02 |
+| outline | width 1.5 x height, frozen at RTL freeze | 201.69 x 134.46 um, core 197.37 x 130.14 um | RTL freeze |
 | SLVT share | at most 35% of cells | 1.3% | r02 |
 | scan | 24 chains in 4 groups of 6, a quarter of the flops per group | 24 chains of 732 or 733, groups of 4,398 / 4,398 / 4,397 / 4,397 | r02 |
 | no unknown control output after reset | pass | pass on RTL and synthesized netlist | r02 |
@@ -47,6 +47,16 @@ south.
 | routing | no overflow, no DRC marker | 34 tracks over on 33 edges, 0 violations | r03 |
 | shift simulation through every chain | pass | pass on the final netlist | r03 |
 | `clocks`, DRC, LVS, gate-level simulation, equivalence of the final netlist | `signoff` | not run | |
+
+## RTL freeze
+
+The RTL is frozen. At freeze, synthesis gives 68,856 cells (17,592 flops) and
+10,054 um2 of standard cells, and the eight SRAMs take 1,796 um2 at their LEF
+outlines (1,724 um2 in Liberty). With the allowances for scan and repair, 56%
+utilization and width 1.5 times height give a die of 201.69 x 134.46 um and a
+core of 197.37 x 130.14 um (25,686 um2). The floorplan keeps this outline for
+every later netlist, and coverage runs in CI. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Closed and open
 
