@@ -28,6 +28,17 @@ equivalence-place: placed-netlist
 	  || { tail -5 $(IOCU_BUILD)/equivalence_place/equivalence.log; exit 1; }
 	tail -1 $(IOCU_BUILD)/equivalence_place/equivalence.log
 
+# The final netlist, scan chains and clock trees included, against the RTL
+FINAL_EQUIVALENCE = $(IOCU_BUILD)/equivalence_final
+
+equivalence-final:
+	mkdir -p $(FINAL_EQUIVALENCE)/net
+	PLACED_ODB=$(RESULTS)/6_final.odb PLACED_NETLIST=$(FINAL_EQUIVALENCE)/net/iocu.v \
+	  $(LAYOUT_EXE) -exit -no_init $(IOCU_ROOT)/flow/write_netlist.tcl > $(FINAL_EQUIVALENCE)/write.log 2>&1
+	$(EQUIVALENCE_SCRIPT) $(FINAL_EQUIVALENCE)/net/iocu.v $(FINAL_EQUIVALENCE) > $(FINAL_EQUIVALENCE)/equivalence.log 2>&1 \
+	  || { tail -5 $(FINAL_EQUIVALENCE)/equivalence.log; exit 1; }
+	tail -1 $(FINAL_EQUIVALENCE)/equivalence.log
+
 # ---- simulator: scan shift and four-state reset runs ----
 include $(IOCU_ROOT)/tools/simulation.mk
 # ---- end of simulator ----
