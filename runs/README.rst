@@ -13,10 +13,15 @@ r01  9206d76  synthesis    \-       \-       \-     \-        \-    10,066   69,
 r02  58edddd  placement    +129     0        \-     \-        \-    \-       77,271
 r03  e0c6ab5  GDS          +142     0        +9.3   34 tracks 0     \-       91,836
 r04  b785058  GDS          +132     0        +4.2   64 tracks 0     \-       \-
+r05  5681a83  sign-off     +132     0        +4.2   64 tracks 0     12,871   86,858
+r06  15578bf  GDS          +84      0        +1.5   25 tracks 0     12,951   87,284
 ==== ======== ============ ======== ======== ====== ========= ===== ======== ========
 
 Records: `r01 <r01_first_synthesis.rst>`_ (first synthesis and the tracker
 depth), `r02 <r02_placed_depth26.rst>`_ (placed design at depth 26),
 `r03 <r03_first_route.rst>`_ (first routed design and a partial sign-off),
-`r04 <r04_ir_drop.rst>`_ (static IR drop in both modes).
-Cells in r03 exclude the 91,581 fill cells.
+`r04 <r04_ir_drop.rst>`_ (static IR drop in both modes),
+`r05 <r05_whole_signoff.rst>`_ (first whole sign-off run, which wrote
+``signoff.csv``), `r06 <r06_frozen_design.rst>`_ (the frozen design).
+Cells in r03, r05 and r06 exclude the fill cells. Area in r05 and r06 is
+sign-off's ``cell_area_um2`` of the final layout, taps and tree included.
