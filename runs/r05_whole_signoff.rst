@@ -67,10 +67,11 @@ about 15 s a port and had done 413. At that pace the shift audit alone would
 need more than 18 hours, so both were stopped, and the four checks ended in
 an error. They stay open in ``signoff/pending`` as a fault of the command.
 What stands in for them: ``signoff --early`` runs the same audit on the placed
-layout with ideal clocks in CI and passes; the flow's own check finds no
-unconstrained endpoint and no constraint that matches nothing; and ``make
-clock-report`` and ``make check-stagger`` give the register arrivals by group
-(run r06).
+layout with ideal clocks in CI and passes ``sdc``, ``constrained`` and
+``exceptions`` (it does not run ``clocks``); the flow's own check finds no
+unconstrained endpoint and no constraint that matches nothing; and for
+``clocks``, ``make clock-report`` and ``make check-stagger`` give the register
+arrivals by group (run r06).
 
 Not run here: the shift-peak power and IR drop (a second configuration,
 ``signoff/iocu_shift.toml``, run in r04 and r06).

@@ -55,7 +55,7 @@ south. The M6 and M7 wiring of the routed design is in
 | coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | r06 |
 | crossings, structure, equiv, LVS, electrical | `signoff` | passed | r06 |
 | `rtl` | `signoff` | 1,008 registers reported as different in the DMA ports (open, tool) | r05, r06 |
-| `clocks`, `sdc`, `constrained`, `exceptions` on the routed layout | `signoff` | not finished (open, tool); `signoff --early` passes in CI | r05 |
+| `clocks`, `sdc`, `constrained`, `exceptions` on the routed layout | `signoff` | not finished (open, tool); `signoff --early` passes `sdc`, `constrained` and `exceptions` on the placed layout in CI | r05 |
 
 ## RTL freeze
 
@@ -92,8 +92,10 @@ Open, each with its figure in `signoff/pending`:
   audit ran at about 1.4 s a port in `func` and 15 s a port in `shift`, where
   every data port has a delay on each of the four group clocks, and was stopped
   after 106 minutes. `signoff --early` runs the same audit on the placed
-  layout in CI and passes, and the clock report puts every register within
-  15.1 ps of the mean arrival at SS;
+  layout in CI and passes `sdc`, `constrained` and `exceptions`. For `clocks`,
+  the clock report puts every register within 15.1 ps of the mean arrival at
+  SS in `func`, and the stagger check each group's registers within 397 ps of
+  the middle of their spread in `shift` (the bar is 5% of 10 ns);
 - hold at FF passes by only 1.5 ps in `func`;
 - the cell count is 1.8 times the plan's estimate after the tree and repair,
   mostly the registered DMA ports.
@@ -111,7 +113,9 @@ commands are in [tools/README.rst](tools/README.rst). `make ci` runs the
 testbench, its mutants and coverage through `signoff`, synthesis and the flow through
 placement with its checks (constraints, floorplan, scan), the scan shift and
 reset simulations, the equivalence of the placed netlist with the RTL, and
-`signoff --early` on the placed DEF. `make model` runs the protocol models
+`signoff --early` on the placed DEF. On a clean checkout of commit 55104eb it
+took 72 minutes, 63 of them in the shift-mode audit of `signoff --early`.
+`make model` runs the protocol models
 (outside CI; it needs Debian's `rumur`).
 
 | folder | contents |
