@@ -80,3 +80,16 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_mem_cycles_per_line"
 max = 4.0
+
+# the same rate at the longest round trip under four cycles per tracker entry
+# (4 x depth - 1), from the line FIGURE mem_cycles_per_line_at_limit
+[[goal]]
+figure = "bench_mem_cycles_per_line_at_limit"
+max = 4.0
+
+# outline fixed at RTL freeze from 56% utilization, width 1.5 x height:
+# die 201.69 x 134.46 um
+[[goal]]
+figure = "die_area_um2"
+min = 27090
+max = 27150
