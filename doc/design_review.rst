@@ -4,7 +4,10 @@ Painswick-IOCU design review
 Each case below failed when the plan was worked through, step by step,
 against the requirements. The DR cases come from the first plan, before any
 design work, and the R2 cases from the plan as fixed, once the tracker's entry
-life and the DMA write path had been worked out in detail. Every fix is part of
+life and the DMA write path had been worked out in detail. The R3 cases come
+from the review of the architecture that holds a tracker entry only for the
+memory round trip, with snoop slots ahead of the tracker and return rows
+behind it. Every fix is part of
 the specification, and the last column names the test or run that covers the
 case.
 
@@ -149,10 +152,84 @@ case.
        write spends more, so the memory port moves less than one line every
        four cycles.
      - serious
-     - Open. The present architecture cannot remove the overhead. The
-       specification gives the longest round trip that holds the rate, and the
-       miss stands in ``signoff/pending`` with its figure.
-     - ``+test=limit``
+     - A tracker entry, and its AXI ID, is held only from the AR or AW register
+       to the last read beat or write response, and the ID can be on the port
+       again in the next cycle. Snooping, waiting, the pull and the delivery
+       move into snoop slots and return rows, which take part in the match.
+     - ``+test=limit``, ``model/iocu_pipeline.m``
+   * - R3-1
+     - The memory holds W back while sixteen pulled ``DMA_WR`` lines wait for
+       their W beats. A seventeenth ``DMA_WR`` to a line held in M is answered
+       ``DIRTY``, and the IOCU answers ``RETRY``, which the interface's
+       combining order did not allow and whose count it did not state.
+     - serious
+     - The interface states the rule: such a ``RETRY`` comes only while at
+       least 16 pulled write lines lack their last W beat, counts in k for the
+       backoff and not toward ``RETRY_LIMIT``. The sizing table counts the wait
+       for an entry and W backpressure in the slot's life.
+     - ``+test=review`` (case r3_1)
+   * - R3-2
+     - Reads alone keep the R channel busy. Memory beats that wait in the beat
+       queue during a pull never drain, so the next pull into a return row,
+       which needs an empty queue, waits for ever, and its line stays blocked.
+       The rule that a pull needs two free rows starves the same way when rows
+       bind.
+     - serious
+     - While a pull into a return row waits for the empty queue or a free row,
+       no read is issued, so the beats in flight drain within one round trip;
+       the pull takes a row before a read in the same cycle. The shared budget
+       of the write port is stated.
+     - ``+test=review`` (case r3_2)
+   * - R3-3
+     - A core read ends with ``FAILED`` after leaving no fill owed, but the
+       per-core bit that keeps its tag from that core would be set when it
+       leaves its slot, never cleared, and after 13 such failures the core is
+       never granted again.
+     - serious
+     - The bit is set only when a fill becomes owed (at the read's AR register
+       or at its done pull), never at ``DONE`` or ``FAILED``.
+     - ``+test=review`` (case r3_3), ``model/iocu_pipeline.m``
+   * - R3-4
+     - The combiner's description registers the responses, combines them and
+       registers the result, which puts the combined response at t + 6, not
+       t + 7.
+     - minor
+     - The specification names the third stage, which claims the intervention
+       slot.
+     - every run (the response time is checked on every snoop)
+   * - R3-5
+     - Woken transactions re-enter through the same path as retried ones, so
+       several of them can push a retried transaction past the promised
+       min(4k, ``BACKOFF_CAP``) + 8 cycles.
+     - minor
+     - The interface's bound now holds while no other transaction, retried or
+       woken, waits to be snooped again.
+     - ``+test=review`` (case r3_5), ``+test=retry``
+   * - R3-6
+     - At depths 31 and 32 reads alone at the longest round trip need more
+       than 32 return rows.
+     - minor
+     - No change. The 32 rows are the required SRAM, the requirements allow
+       depths up to 32, and the specification states the bound. The chosen
+       depth is far below it.
+     - ``+test=limit`` at depths 24 to 32
+   * - R3-7
+     - A single-beat DMA write reads all four beats of its write slot, and the
+       three it never wrote carry X on ``mem_wdata`` after reset.
+     - minor
+     - No change in the data path. Those bytes have ``mem_wstrb`` 0, and the
+       interface now says that such bytes carry no defined value. The
+       four-state run judges control outputs only.
+     - ``+test=errors`` (single-beat writes)
+   * - R3-8
+     - Two IDs issued in one cycle free in one cycle a round trip later. With
+       only one access waiting then, one ID loses a cycle, which at the longest
+       round trip can never be made up.
+     - minor
+     - At most one access starts in a cycle (a read before a write), so
+       accesses with one round trip free their IDs in cycles of their own. The
+       choice of the freed ID is stated.
+     - ``+test=limit``, ``+test=review`` (case r3_8)
 
 Cases that held
 ---------------
@@ -173,9 +250,20 @@ and west edges. The write slots of all six ports fit the write data buffer with
 two lines spare, and a memory read issued once stays valid across retries,
 because no other transaction on its line can write memory in between.
 
+In the review of the three tables these cases held: a read and a write of one
+line in both orders as the transaction moves from slot to entry to row, from a
+core and from a DMA port; a writeback racing a DMA write in both grant orders;
+the upgrade race and the conversion to ``RDX``; reads of dirty lines by a core
+and by a DMA port; an ID reused in the cycle after its last beat; a tag reused
+while a fill of another core with that tag is still to come; the admission with
+four slots in hand; the entry life of R + 1 = 4 x depth at R = 103; the row and
+DMA line budgets; and the absence of a wait among slots, entries, rows and
+intervention slots that can last for ever.
+
 The message and pipeline models turned every fix above into a counterexample
 when it was switched off (``make model``), and each counterexample has a bench
-case: DR-1, DR-2, DR-3 and DR-6 in ``+test=review``, the reused predecessor in
-case (a), the entry reused under an outstanding memory read in case (c), the
-missing stage-4 bypass in the same-line sweep of case dr6, and the grant without
-free entries in case dr8.
+case: DR-1, DR-2 and DR-3 in ``+test=review``, and in the pipeline model the
+completion forwarded into stages 3 and 4 (DR-6), the move forwarded to the new
+place, the core read kept in the match by its row (R2-2), the slot kept in the
+match until its entry is written, the per-core fill tag, the stage-4 bypass and
+the grant check (DR-8). They are listed with their cycles beside the models.

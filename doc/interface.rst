@@ -14,12 +14,13 @@ Parameters
 =================== ======= ==============================================================
 name                value   meaning
 =================== ======= ==============================================================
-``TRACKER_DEPTH``   26      tracker entries, so snoop tags and memory IDs run 0 to 25
+``TRACKER_DEPTH``   24      tracker entries, so memory IDs run 0 to 23
+``SNOOP_SLOTS``     16      snoop slots, so snoop tags run 0 to 15
 ``SNOOP_WINDOW``    4       cycles from a snoop to the responses of all cores
 ``RESPONSE_DELAY``  3       cycles from the responses to the combined response
 ``PULL_LATENCY``    3       cycles from a pull to the first beat of the pulled data
 ``CORE_CREDITS``    2       request credits of each core
-``READ_CAP``        3       read lines of one DMA port that may hold an entry at once
+``READ_CAP``        3       read lines of one DMA port that may be in flight at once
 ``WRITE_SLOTS``     5       write lines of one DMA port that may be buffered at once
 ``RESET_CYCLES``    4       cycles after ``core_rst_n`` rises before the block accepts work
 =================== ======= ==============================================================
@@ -121,18 +122,18 @@ port                     dir   width description
 ``cbus_snoop_valid``     out   1     a snoop this cycle
 ``cbus_snoop_addr``      out   34    line address, bits 39:6
 ``cbus_snoop_cmd``       out   3     snoop command (table below)
-``cbus_snoop_tag``       out   5     tracker entry of the transaction
+``cbus_snoop_tag``       out   5     tag of the transaction
 ``cbus_snoop_source``    out   4     requester: core 0 to 7, or 8 + p for DMA port p
 ``cbus_resp_valid``      out   1     a combined response this cycle
-``cbus_resp_tag``        out   5     tracker entry it belongs to
+``cbus_resp_tag``        out   5     tag of the snoop it belongs to
 ``cbus_resp_kind``       out   3     combined response (table below)
 ``cbus_resp_shared``     out   1     another core keeps a clean copy
 ``cbus_pull_valid``      out   1     a pull this cycle
 ``cbus_pull_core``       out   3     the core that must drive the data
-``cbus_pull_tag``        out   5     tracker entry the data belongs to
+``cbus_pull_tag``        out   5     tag of the transaction the data belongs to
 ``cbus_fill_valid``      out   1     a fill beat this cycle
 ``cbus_fill_core``       out   3     the core that receives it
-``cbus_fill_tag``        out   5     tracker entry of the core's request
+``cbus_fill_tag``        out   5     tag of the core's request
 ``cbus_fill_data``       out   128   fill beat
 ``cbus_fill_last``       out   1     the fourth beat of the line
 ======================== ===== ===== ==========================================================
@@ -224,7 +225,11 @@ The IOCU combines the eight answers in this order:
 3. A ``DIRTY`` answer gives ``INTERVENTION`` and a pull from that core. For a
    ``WB`` only the writer's answer counts, and for any other command the
    requester's own answer is ignored. Only one core can answer ``DIRTY``. If
-   several do, the lowest-numbered one is pulled.
+   several do, the lowest-numbered one is pulled. A ``WB`` or ``DMA_WR`` that
+   would get ``INTERVENTION`` while the IOCU has no room for the pulled line gets
+   ``RETRY`` instead, which does not count against the limit. This happens only
+   while at least 16 lines of ``WB`` or ``DMA_WR`` that got ``INTERVENTION`` have
+   not had their last W beat at the memory port.
 4. A ``WB`` whose writer answered ``MISS`` and an ``UPG`` whose requester answered
    ``CLEAN`` give ``DONE``.
 5. Everything else gives ``MEMORY``.
@@ -284,6 +289,15 @@ beats 0 to 3 in order and ``fill_last`` on beat 3. The requester installs the
 line when the last beat arrives. Fills of different lines may follow each other
 without a gap, and their order is free.
 
+A tag belongs to its transaction from its first snoop until the transaction
+leaves its snoop slot: at a combined response that completes it, when its pull
+is done, or in the first cycle in which ``mem_arvalid`` or ``mem_awvalid`` of its
+memory access is high. The tag may
+then be given to a new transaction while the fill of the old one is still to
+come. The IOCU never gives a tag to a
+request of a core while a fill with that tag to that core is still to come, so
+``fill_core`` and ``fill_tag`` always name one request of that core.
+
 Order on one line
 ~~~~~~~~~~~~~~~~~
 
@@ -307,16 +321,18 @@ Retry
 
 After the k-th ``RETRY`` of a transaction, it is snooped again no sooner than
 min(4k, ``BACKOFF_CAP``) cycles after that combined response, and no later than
-min(4k, ``BACKOFF_CAP``) + 8 cycles after it while no other retried transaction
-waits to be snooped again. When a snoop is answered ``RETRY`` after the
-transaction has already been retried ``RETRY_LIMIT`` times, the combined
-response is ``FAILED`` and the transaction is dropped. Every ``RETRY`` counts in
-k, the one that turns an upgrade into ``RDX`` included, but only the others count
-toward ``RETRY_LIMIT``. A core that receives ``FAILED`` for its request may send
+min(4k, ``BACKOFF_CAP``) + 8 cycles after it while no other transaction waits
+to be snooped again. The others that wait are the retried transactions and the
+transactions woken because the one ahead of them on their line has completed.
+When a snoop is answered ``RETRY`` after the transaction has already been
+retried ``RETRY_LIMIT`` times, the combined response is ``FAILED`` and the
+transaction is dropped. Every ``RETRY`` counts in k, including the one that
+turns an upgrade into ``RDX`` and one given for want of room for a pulled line,
+but only those that follow a core's ``RETRY`` answer count toward
+``RETRY_LIMIT``. A core that receives ``FAILED`` for its request may send
 it again. A
 DMA line that fails ends with ``SLVERR`` at its port. A retry changes no state
-and does not read memory again. The memory read of a transaction is issued once,
-at its first snoop (for an ``UPG`` that became ``RDX``, at its ``RDX`` snoop).
+and reads no memory.
 
 DMA ports
 ---------
@@ -361,8 +377,9 @@ carries the worst code of its lines (``DECERR`` over ``SLVERR`` over ``OKAY``).
 Limits
 ~~~~~~
 
-A port holds at most ``READ_CAP`` read lines with an entry whose data it has not
-yet delivered, so a master that holds RREADY low stops only its own reads. It
+A port holds at most ``READ_CAP`` read lines that it has handed on for
+arbitration and whose data it has not yet sent, so a master that holds RREADY
+low stops only its own reads. It
 buffers at most ``WRITE_SLOTS`` write lines. Apart from these limits, flow control is by the ready
 signals only: a port stops taking AR while four of its read bursts are
 unanswered and its address buffer is full, and stops taking AW while eight of
@@ -372,15 +389,32 @@ beats ahead of their AW. Ports 0 to 3 and 4 to 5 behave alike.
 Memory port
 -----------
 
-Every memory access is one 4-beat INCR burst of a whole line, with the
-transaction's tag as ID. A tag has at most one access outstanding. Reads are
-issued at a transaction's snoop, in parallel with it. A read whose data a core
-supplies is still completed, and its data is dropped. Writes carry the merged
-line, with ``mem_wstrb`` all ones when a core supplied the line and the DMA byte
-mask otherwise. W beats follow the order of the AW handshakes. Read data of
-different IDs may be interleaved. ``mem_rready`` and ``mem_bready`` are 1 whenever
-the block is out of reset. A memory ``SLVERR`` or ``DECERR`` is passed to the DMA
-port, and is dropped for a core transaction.
+Every memory access is one 4-beat INCR burst of a whole line. Its ID is a
+tracker entry (0 to ``TRACKER_DEPTH`` - 1), which has at most one access
+outstanding, from the first cycle of its ``mem_arvalid`` or ``mem_awvalid`` to
+its last read beat or write response. An ID can be on AR or AW again in the
+cycle after that beat or response is at the pins, and not earlier. The ID order
+is free.
+
+A read is issued only after the combined response of its transaction is
+``MEMORY`` (``RD``, ``RDX``, ``DMA_RD``, and an ``UPG`` after its conversion to
+``RDX``), so a transaction that ends with ``INTERVENTION``, ``DONE`` or ``FAILED``
+reads nothing. A write is issued after the combined response of a ``DMA_WR``, or
+after the pull of a ``DMA_WR`` or ``WB`` that got ``INTERVENTION``. Writes carry
+the merged line, with ``mem_wstrb`` all ones when a core supplied the line and
+the DMA byte mask otherwise. A byte whose ``mem_wstrb`` bit is 0 carries no
+defined value. W beats follow the order of the AW handshakes. At most one
+access starts in a cycle, so ``mem_arvalid`` and ``mem_awvalid`` never rise in
+the same cycle.
+Read data of different IDs may be interleaved. ``mem_rready`` and
+``mem_bready`` are 1 whenever the block is out of reset. A memory ``SLVERR`` or
+``DECERR`` is passed to the DMA port, and is dropped for a core transaction.
+
+Accesses to one line never overlap. Because the next transaction on a line is
+snooped only after the one before it has completed (Order on one line), an
+access to a line is issued only after the previous access to that line has had
+its last read beat or its write response at the pins. A read and a write of one
+line therefore reach memory in the order of their transactions.
 
 Configuration registers
 -----------------------
@@ -408,7 +442,7 @@ offset    name            access reset          fields
 ``0x010`` ``CORE_WEIGHT`` RW     ``0x00000000`` bits 4c+3:4c: core c gets field + 1 grants a turn
 ``0x020`` ``DMA_WEIGHT``  RW     ``0x00000003`` bits 3:0: the DMA queue gets field + 1 grants a turn
 ``0x030`` ``RETRY_CTRL``  RW     ``0x00004008`` bits 3:0 ``RETRY_LIMIT``, bits 15:8 ``BACKOFF_CAP`` in cycles
-``0x040`` ``STATUS``      RO     ``0x00000000`` bits 5:0 tracker entries in use
+``0x040`` ``STATUS``      RO     ``0x00000000`` bits 5:0 tracker entries (memory IDs) in use
 ``0x050`` ``RETRY_COUNT`` RO     ``0x00000000`` combined responses ``RETRY``, saturating
 ``0x060`` ``FAIL_COUNT``  RO     ``0x00000000`` combined responses ``FAILED``, saturating
 ========= =============== ====== ============== =============================================================

@@ -13,40 +13,50 @@ dirty line that another core reads moves to that core in M, and memory is not
 written.
 
 The block is a single flat level (top module ``iocu``) in ASAP7 at 850 MHz,
-with about 77,000 placed cells and eight SRAM macros. That fits one flat run,
-so there is no hardened partition. The tracker has 26 entries (see Tracker
-depth). Everything seen at the pins, including the
+with about 75,000 cells after synthesis and eight SRAM macros. That fits one
+flat run, so there is no hardened partition. The tracker has 24 entries (see
+Tracker depth). Everything seen at the pins, including the
 bus rules, the AXI4 behaviour, the configuration registers and the parameters
-(``TRACKER_DEPTH``, ``SNOOP_WINDOW``, ``READ_CAP``, ``WRITE_SLOTS`` and the rest),
+(``TRACKER_DEPTH``, ``SNOOP_SLOTS``, ``SNOOP_WINDOW``, ``READ_CAP``, ``WRITE_SLOTS`` and the rest),
 is given in the interface specification and is not repeated here.
 
 Operation
 ---------
 
+A transaction passes through up to three tables on its way. A snoop slot holds
+it from allocation through the snoop, any retry or wait behind another
+transaction on its line, and the pull. A tracker entry holds it only while
+memory works on it, from the address handshake to the last read beat or the
+write response, and its number is the AXI ID. A return row holds a line that
+has come into the block until it has left again. All three take part in the
+address match, so a line is never lost from view while it moves between them.
+
 Two examples show the normal flow.
 
 Core 3 misses on line A and sends ``RD``, using one of its credits. The request
-is registered, wins arbitration and is matched against the tracker. No other
-transaction holds A, so it gets a free entry, say 12, which is both its snoop
-tag and its memory ID. The snoop leaves in cycle t, and the memory read of A
-with ID 12 leaves with it. All eight responses are sampled in cycle t + 4 and
-the combined response leaves in cycle t + 7. If every other core answered
-``MISS``, the response is ``MEMORY``. The line lands in entry 12's read-return
-row when memory answers, and the fill bus carries it to core 3 in four beats.
-Entry 12 leaves the match when the last fill beat has left. Had core 5 answered
-``DIRTY``, we would pull the line from core 5 into entry 12's read-return row,
-fill core 3 from there and drop the memory data when it arrives. Entry 12 would then
-stay allocated until that memory read had returned.
+is registered, wins arbitration and is matched against the three tables. No
+other transaction holds A, so it gets a free snoop slot, say 9, whose number is
+its snoop tag. The snoop leaves in cycle t, all eight responses are sampled in
+cycle t + 4, and the combined response leaves in cycle t + 7. If every other
+core answered ``MISS``, the response is ``MEMORY``, and slot 9 joins the queue
+of reads. When a tracker entry is free, say 12, and a return row, say 20, the
+read of A leaves on AR with ID 12, and slot 9 is freed. The beats land in row
+20. With the last beat entry 12 is free, so its ID can be on AR or AW in the
+next cycle, and row 20 takes over A in the match until the fill bus has carried
+the line to core 3 with tag 9. Had core 5 answered ``DIRTY``, we would pull the
+line from core 5 into a return row and fill core 3 from there, and memory would
+not be read at all.
 
 DMA port 2 receives a four-beat write burst to an aligned line. The beats and
 their strobes go into one of the port's write slots, and the strobes become the
 line's byte mask. Only when the last beat is in does the line go to the DMA
-queue and on to arbitration. It gets an entry and is snooped as ``DMA_WR``.
+queue and on to arbitration. It gets a snoop slot and is snooped as ``DMA_WR``.
 Every core invalidates its copy, and a core that holds the line in M answers
-``DIRTY`` and is pulled. The memory port writes the DMA bytes, merged over the
-pulled line by the byte mask if there was one. The memory write response frees
-the entry and the write slot, and port 2 answers on B once every line of the
-burst has been acknowledged.
+``DIRTY`` and is pulled. The line then waits for a tracker entry. With the AW
+handshake the slot is freed, and the entry holds the line until the memory
+write response. The memory port writes the DMA bytes, merged over the pulled
+line by the byte mask if there was one, and port 2 answers on B once every line
+of the burst has been acknowledged.
 
 Units
 -----
@@ -62,15 +72,21 @@ DMA queue             ``iocu_dma_queue``       round-robin among the six ports' 
 Configuration         ``iocu_config``          the register window on DMA port 0
 Arbiter               ``iocu_arbiter``         weighted round-robin over the eight cores and the
                                                DMA queue, one grant a cycle
-Tracker               ``iocu_tracker``         ``TRACKER_DEPTH`` entries in flops, line-address
-                                               match, predecessor links
+Snoop slots           ``iocu_snoop_slots``     ``SNOOP_SLOTS`` slots in flops, stages 3 and 4, the
+                                               match of all three tables, links, pulls and the
+                                               queues of reads and writes for memory
+Tracker               ``iocu_tracker``         ``TRACKER_DEPTH`` entries in flops, one per memory
+                                               ID, with line address, tail flag and successor
+Return rows           ``iocu_return_rows``     the 32 read-return rows, their fills and the
+                                               completions sent to the DMA ports
 Snoop combiner        ``iocu_snoop_combiner``  samples the eight responses and forms the combined
                                                response and the shared flag
-Retry scheduler       ``iocu_retry_scheduler`` re-enters retried and woken entries with bounded
+Retry scheduler       ``iocu_retry_scheduler`` re-enters retried and woken slots with bounded
                                                backoff, fails a transaction at the retry limit
 Data path             ``iocu_data_path``       the SRAM buffers, pulls, the 8:1 intervention mux,
                                                the merge and the fill bus
-Memory port           ``iocu_mem_port``        AXI4 master, tracker entry number as AXI ID
+Memory port           ``iocu_mem_port``        AXI4 master, tracker entry number as AXI ID, the
+                                               pool of free IDs
 Clock root            ``iocu_clock_root``      the four group clock roots and the stagger delays
 Reset synchronizer    ``iocu_reset_sync``      two-flop synchronizer for ``core_rst_n``
 ===================== ======================== ===================================================
@@ -89,113 +105,171 @@ stage name         work
 ===== ============ ==========================================================================
 1     request      the cores' requests and the DMA queue's head are registered
 2     arbitrate    the arbiter picks one requester and registers the grant
-3     match        the granted line address is selected and compared with every entry in the
-                   match and with the request in stage 4
-4     allocate     the request is written to a free entry, as active or as waiting, and the
-                   snoop register is loaded
-5     snoop        the snoop is at the pins, with the memory read address if the command
-                   reads memory
+3     match        the granted line address is compared with every snoop slot, tracker entry
+                   and return row in the match, and with the request in stage 4
+4     allocate     the request is written to a free snoop slot, as active or as waiting, and
+                   the snoop register is loaded
+5     snoop        the snoop is at the pins
 ===== ============ ==========================================================================
 
 The grant path is one cycle from registered requests to the registered grant,
 because the round-robin state feeds the next grant.
 
-Stage 3 reads the tracker state that stage 4 writes one cycle later. A request
-that follows another to the same line in the next cycle therefore finds no
-entry in the tracker yet, so stage 3 also compares against the request in
-stage 4 (the match bypass). A request that matches is written as waiting,
-linked to the youngest entry on its line, which may be the one that stage 4 is
-writing in the same cycle.
+Stage 3 registers one hit vector for each table, and stage 4 encodes it. Each
+line has at most one element with the tail flag, the youngest transaction on
+it, and only tail elements take part in the match. A request that hits is
+written as waiting, and the element that it hit records the new slot as its
+successor and loses the tail flag. Because stage 3 reads the tables that stage 4
+writes one cycle later, it also compares against the request in stage 4 (the
+match bypass), and a request that hits there becomes that request's successor.
 
-Retirement writes the same state from the other side. An entry retires when it
-leaves the match (see the next section). In that cycle it is forwarded into
-stages 3 and 4, so the match in stage 3 ignores it and a link that stage 4
-would write to it is not written. Every predecessor link that points at the
-retiring entry is cleared as well, including a link that stage 4 writes in the
-same cycle. A waiting entry is eligible in any cycle in which its link is
-clear, and the retry scheduler re-enters it. Eligibility is a level, not an
-event, so no wake-up can be missed. Because a link is cleared when its target
-retires, a waiting entry never looks at an entry number after it has been freed
-and reused. The result is that each line has
-at most one transaction between its snoop and its completion.
+Transactions leave and move between the tables while requests are in stages 3
+and 4. Every event of the cycle is forwarded into both stages:
 
-A transaction that re-enters (woken or retried) already holds an entry. It goes
+* an element that completes in this cycle is not hit in stage 3, and a request
+  in stage 4 whose predecessor completes in this cycle is snooped at once
+  instead of waiting,
+* an element that moves in this cycle (from a slot to an entry at a memory
+  issue, from an entry to a return row at a core read's last beat, from a slot
+  to a return row when a core read's pull is done) is hit at its new place in
+  stage 3, and a successor that stage 4 writes in this cycle is written at the
+  new place.
+
+When a transaction completes, its successor, if it has one, is woken. A waiting
+slot is only ever the successor of one element, which keeps the link until it
+completes, so no wake-up can be lost and a link never names a reused slot. A
+woken slot is eligible from the next cycle on, and the retry scheduler
+re-enters it. The result is that each line has at most one transaction between
+its snoop and its completion, and the transactions on a line are snooped in
+grant order.
+
+A transaction that re-enters (woken or retried) already holds its slot. It goes
 through arbitration ahead of new requests, skips the match and is snooped again
 with its own tag.
 
-Entry life
-~~~~~~~~~~
+Transaction life
+~~~~~~~~~~~~~~~~
 
-An entry has two ends. It retires when its transaction is complete on its line,
-as the interface specification defines for the order on one line, and from then
-on it is out of the match. It is freed, and its number can be reused, only when
-nothing can still refer to it.
+Each table holds a transaction for one part of its life, and the transaction is
+in the match in exactly one of them from its allocation until it completes.
 
-=============== ==================================== ============================================
-command         retires                              is freed
-=============== ==================================== ============================================
-``RD``, ``RDX`` the last fill beat has left the pins when it has retired and its memory read has
-                                                     returned
-``UPG``         at ``DONE`` (as ``RDX`` after        when it retires
-                conversion)
-``WB``          at ``DONE``, or at the memory write  when it retires
-                response after ``INTERVENTION``
-``DMA_RD``      the line is in its read-return row   when the port has sent the line and the
-                (last memory beat or last pulled     memory read has returned
-                beat)
-``DMA_WR``      the memory write response            when it retires, with its write slot
-any             at ``FAILED``                        when any memory read has returned, and for a
-                                                     ``DMA_RD`` when the port has sent its error
-                                                     beats
-=============== ==================================== ============================================
+=============== ============================================ ============================================
+table           holds a transaction from                     until
+=============== ============================================ ============================================
+snoop slot      allocation in stage 4                        the cycle after its memory access is issued
+                                                             (the AR or AW register is loaded), the pull
+                                                             of a read is done, or the combined response
+                                                             is ``DONE`` or ``FAILED``
+tracker entry   the memory access is issued                  the last read beat or the write response is
+                                                             at the pins
+return row      a read is issued to memory, or the pull of a a core read's last fill beat has left the
+                read starts                                  pins, or the DMA port has sent the line
+=============== ============================================ ============================================
+
+A return row is in the match only for a core read (``RD`` or ``RDX``), from
+its last memory beat or its done pull until its last fill beat has left. A
+transaction completes, and leaves the match, as the interface specification
+defines for the order on one line:
+
+=============== ==================================================================
+command         completes
+=============== ==================================================================
+``RD``, ``RDX`` the last fill beat has left the pins (return row)
+``UPG``         at ``DONE`` or ``MEMORY`` (snoop slot), or as ``RDX`` after
+                conversion
+``WB``          at ``DONE`` or ``MEMORY`` (snoop slot), or at the memory write
+                response after ``INTERVENTION`` (tracker entry)
+``DMA_RD``      the last memory beat is at the pins (tracker entry), or the pull is
+                done (snoop slot)
+``DMA_WR``      the memory write response (tracker entry)
+any             at ``FAILED`` (snoop slot)
+=============== ==================================================================
 
 Holding a core read in the match until its fill has left means that the core
-has installed the line before any later snoop of it can arrive. Holding every
-read until its memory read has returned means that a read's data can never
-arrive under a reused ID.
+has installed the line before any later snoop of it can arrive.
+
+The fill names the core's request by its snoop tag, but the slot is freed long
+before the fill. Stage 4 therefore gives a request of core c only a slot whose
+number is not the tag of a fill still to come to core c. Each slot keeps one
+bit per core for this. The bit is set only when a fill becomes owed, that is
+when a core read leaves the slot for memory (its AR register is loaded) or for
+its row (its pull is done), and it is cleared by the last beat of that fill. A
+core read that ends with ``FAILED`` leaves its slot with no fill owed and sets
+no bit.
 
 Memory reads
 ~~~~~~~~~~~~
 
-A transaction that may need memory data (``RD``, ``RDX``, ``DMA_RD``) issues
-exactly one memory read, at its first snoop, in parallel with it. An ``UPG``
-that became ``RDX`` issues it at its ``RDX`` snoop. A retry never issues it
-again. The data stays valid across retries, because no other transaction on the
-line can be snooped, and so none can write memory, while this one holds the
-line. Memory beats are written to the entry's read-return row until the
-combined response is ``INTERVENTION``, and dropped after it. The row's contents
-are used only when the final response is ``MEMORY``.
+A read (``RD``, ``RDX`` or ``DMA_RD``) goes to memory only after its combined
+response is ``MEMORY``. A ``RETRY``, ``INTERVENTION`` or ``FAILED`` reads
+nothing, so no memory data is ever dropped and every read that is issued is
+needed. The cost is the seven cycles from the snoop to the combined response in
+the latency of a core miss, which does not change the rate. The slots that are
+ready for memory are taken round-robin, reads and writes separately.
+
+A read is issued when a tracker entry and a return row are free. The AR
+register is loaded with the entry's number as ID, the line address from the
+slot, and the row is written into the entry so that the beats find it. A write
+is issued when an entry is free and the write engine's queue of four lines has
+room. The engine then reads the line's beats, merges them and sends them in the
+order of the AW handshakes, so the address of a write never waits for the data
+of the write before it.
+
+An entry is taken by the clock edge that loads the AR or AW register, so while
+the memory keeps ARREADY and AWREADY high it is held from the handshake cycle
+on. While the memory holds a ready signal low, the ID waits on the port with
+ARVALID or AWVALID and stays taken. An entry is free again in the cycle after
+its last read beat or write response is at the pins. The memory port takes the
+ID of that beat or response straight from the pins into the AR or AW register,
+so the ID can be on the memory port again in the next cycle. The entry table
+itself is written one cycle after the AR or AW register, from the registered ID
+and the address that the register holds, and the slot stays in the match until
+then. In that cycle the slot's ready bit, its row and its place in the write
+engine's queue are taken too, so that only the choice of the ID depends on the
+pins. Any ID that is not reused at once goes to the free pool.
+
+The memory port loads at most one of the AR and AW registers in a cycle, a read
+if one is waiting and a write otherwise. The ID comes from the last read beat
+at the pins, else from the write response at the pins, else from the pool
+(lowest first). Because every access is issued in a cycle of its own, accesses
+with the same round trip also free their IDs in cycles of their own, so one
+waiting access is enough to reuse every freed ID at once.
 
 Admission and limits
 ~~~~~~~~~~~~~~~~~~~~
 
-The arbiter grants only while the free entries outnumber the requests in
-stages 3 and 4, so every granted request finds an entry. Entries that are
-retired but not yet freed do not count as free.
+The arbiter grants a new request only while at least four slots are free that
+the request could be given (for a core, slots that are not held for one of its
+fills). The flags are registered one cycle before the grant that uses them, so
+four covers the request itself and the three granted in the cycles before it,
+which may still take slots. Every granted request therefore finds a slot.
 
-A DMA port may hold at most ``READ_CAP`` read lines with an entry whose data it
-has not yet delivered. A master that holds RREADY low then stops only its own
-reads. At depth 26 the cap is three lines, so the six ports take at most 18
-entries and leave 8 to the cores and to writes, as four lines a port would at
-depth 32.
+A DMA port may hold at most ``READ_CAP`` read lines that have been handed to the
+DMA queue and whose data it has not yet sent. A master that holds RREADY low
+then stops only its own reads and holds at most ``READ_CAP`` return rows. At
+depth 24 the cap is three lines, so the six ports hold at most 18 rows and
+leave 14 to the cores. A line whose data is in its row is announced to its port
+with the row number, and the port frees the row when it has read the last beat.
 
 Each DMA port has ``WRITE_SLOTS`` write slots. A write line is offered to the
 DMA queue only when all of its beats are in its slot, so a master that holds
-back W data holds only its own slots and never a tracker entry. Write data and
-byte masks are indexed by write slot, not by tracker entry. The slot count comes
-from the write data buffer: 128 rows hold 32 lines of four beats, which gives
-five lines to each of six ports with two lines spare. The W beats of all ports
-share the buffer's one write port at one beat a cycle, round-robin among the
-ports, which matches the memory port's rate of one line every four cycles.
+back W data holds only its own slots and never a snoop slot or a tracker entry.
+Write data and byte masks are indexed by write slot. The slot count comes from
+the write data buffer: 128 rows hold 32 lines of four beats, which gives five
+lines to each of six ports with two lines spare. The W beats of all ports share
+the buffer's one write port at one beat a cycle, round-robin among the ports,
+which matches the memory port's rate of one line every four cycles.
 
 Cores send requests against ``CORE_CREDITS`` credits, returned at the grant.
 
 Snoop and combined response
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The combiner registers all eight responses in the cycle they are due
-(t + ``SNOOP_WINDOW``), combines them in one cycle and registers the result in
-the output register, so the combined response is at the pins
+The combiner works in three registered stages. It registers all eight
+responses at the end of the cycle they are due (t + ``SNOOP_WINDOW``), combines
+them in cycle t + 5 and registers the result, and in cycle t + 6 claims an
+intervention slot when the result needs one and registers the response in the
+output register. The combined response is therefore at the pins in cycle t + 7,
 ``RESPONSE_DELAY`` (3) cycles after the responses. The requirement allows four
 cycles, registered ports included, so one cycle is spare. The combining order,
 the shared flag and the state changes of every command are given in the
@@ -211,10 +285,11 @@ leaves the only copy where it was.
 Retry
 ~~~~~
 
-After the k-th ``RETRY`` the scheduler holds the entry for min(4k,
+After the k-th ``RETRY`` the scheduler holds the slot for min(4k,
 ``BACKOFF_CAP``) cycles and then re-enters it. At ``RETRY_LIMIT`` retries the
 next ``RETRY`` becomes ``FAILED``. The conversion of a ``UPG`` to ``RDX`` also
-uses a ``RETRY`` response, which does not count against the limit.
+uses a ``RETRY`` response, which does not count against the limit. A retried
+transaction has read nothing, so it holds only its slot.
 
 Data path
 ~~~~~~~~~
@@ -222,27 +297,40 @@ Data path
 Intervention and writeback data move only when the IOCU pulls them. A pull names
 one core and a tag, and that core drives four beats ``PULL_LATENCY`` cycles
 later. Pulls are at least four cycles apart, so at most one core drives data at
-a time, and the eight 128-bit buses meet in one registered 8:1 mux.
+a time, and the eight 128-bit buses meet in one registered 8:1 mux. The slot
+holds the transaction until its pull is done.
 
 The intervention buffer holds only lines that are merged or written to memory:
 the dirty line of a ``DMA_WR``, which is merged before the memory write, and the
-line of a ``WB``. A combined response that would need a slot when none is free
-is turned into a ``RETRY`` that does not count against the limit, and a slot is
-freed when its memory write's W beats have been sent. Every other pulled line
-(``RD``, ``RDX`` and ``DMA_RD``) goes into the entry's own read-return row, so a
-port that is waiting for an earlier line of the same burst can never hold
-intervention slots that the earlier line needs.
+line of a ``WB``. A slot is taken by the ``INTERVENTION`` response and freed
+when the write engine has read its last beat, which is before the last W beat
+of that line is at the pins. Its life includes the wait for a tracker entry and
+any W backpressure of the memory, so the 16 slots can all be taken. A combined
+response that would need a slot when none is free is then turned into a
+``RETRY`` that counts in k for the backoff but not toward ``RETRY_LIMIT``, as the
+interface specification states. Every other pulled line
+(``RD``, ``RDX`` and ``DMA_RD``) goes into a return row, taken when the pull
+starts, so a port that is waiting for an earlier line of the same burst can
+never hold intervention slots that the earlier line needs.
 
-The read-return buffer has one write port. Pulled beats take it when they
-arrive, and memory beats, which ``mem_rready`` accepts in every cycle, wait in
-a small queue meanwhile. A pull into a read-return row starts only when that
-queue is empty, which is at most a line of beats after the last pull.
+The read-return buffer has one write port, which memory beats and pulled read
+beats share, so together they can fill at most one line every four cycles.
+Pulled beats take the port when they arrive, and memory beats, which
+``mem_rready`` accepts in every cycle, wait in a queue of four meanwhile. A pull
+into a return row therefore starts only when that queue is empty and a row is
+free. While such a pull waits, the memory port issues no read, so the beats of
+the reads in flight drain within one round trip and the rows that they free
+are not taken again. The pull then takes a row before any read in the same
+cycle. This bounds the wait of a pulled read by R + 5 cycles, and it costs read
+issue only while the read beats keep the queue from emptying. A memory beat
+finds its row through the entry of its ID, and the queue keeps the row number,
+because the ID may already belong to the next access when the beat is written.
 
 A ``DMA_WR`` to memory reads its slot's four beats and byte mask and, if a line
 was pulled, the intervention slot, and selects each byte by the mask. The write
 strobes are all ones when a line was pulled and the byte mask otherwise. A fill
-reads four beats from the read-return row and sends them in consecutive
-cycles.
+reads four beats from the return row and sends them in consecutive cycles, with
+the tag that the row keeps.
 
 Clocks, resets and modes
 ------------------------
@@ -348,7 +436,7 @@ and write enables low while ``scan_en`` is high.
 buffer              macros                       organisation          indexed by                   rows used
 =================== ============================ ===================== ============================ ===============
 write data          2 x ``fakeregfile_128x64``   32 lines of 4 beats   (port x 5 + slot) x 4 + beat 120 of 128
-read return         2 x ``fakeregfile_128x64``   32 lines of 4 beats   tracker entry x 4 + beat     104 of 128
+read return         2 x ``fakeregfile_128x64``   32 lines of 4 beats   return row x 4 + beat        128 of 128
 intervention lines  2 x ``fakeregfile_64x64``    16 lines of 4 beats   pulled-line slot x 4 + beat  64 of 64
 byte masks          2 x ``fakeregfile_32x46``    92 bits a row: 64-bit write slot (port x 5 + slot) 30 of 32
                                                  mask, 28 attribute
@@ -388,32 +476,36 @@ Tracker depth
 ~~~~~~~~~~~~~
 
 The first synthesis (run r01) already had far more cells than the plan expected
-after placement, at both ends of the depth range that the RTL takes (24 to 32).
+after placement, and the depth was then worth about 600 cells an entry. Since an
+entry now holds a transaction only for its memory round trip, it carries little
+more than a line address, a row and a link, and costs about 225 cells (the
+tracker alone synthesizes to 5,400 cells at depth 24). The depth is set to the
+smallest at which both throughput runs move one line every four cycles.
+The testbench's two runs with the RTL at each depth give:
 
-======= ==================
-depth   cells after
-        synthesis
-======= ==================
-32      72,096
-24      67,258
-======= ==================
+======= ======================== ================================= =========================
+depth   ``mem_cycles_per_line``  ``mem_cycles_per_line_at_limit``  IDs not reused in the
+        (R = 3 x depth)          (R = 4 x depth - 1)               next cycle, at the limit
+======= ======================== ================================= =========================
+24      3.072                    4.000                             1 of 750
+25      3.047                    4.000                             20 of 750
+26      3.051                    4.021                             1 of 746
+27      3.043                    3.995                             12 of 751
+28      3.122                    4.000                             2 of 748
+29      3.059                    4.000                             3 of 754
+30      3.048                    4.000                             0 of 750
+31      3.057                    4.000                             0 of 752
+32      3.039                    4.000                             0 of 747
+======= ======================== ================================= =========================
 
-Every entry costs about 600 cells ((72,096 - 67,258) / 8), so the depth is set
-to the smallest at which the workload run still moves one line every four
-cycles. The testbench's workload run (``+test=workload``, round trip
-3 x depth) with the RTL at each depth gives:
-
-======= ======================
-depth   ``mem_cycles_per_line``
-======= ======================
-24      4.061
-25      4.021
-26      3.947
-28      3.906
-======= ======================
-
-So the tracker has 26 entries (tags 0 to 25), the depth nearest to the planned
-cell count that meets the rate.
+The at-limit figure counts the lines of a 3,000-cycle window, which cuts the
+4 x depth cycle period of each ID at a phase that differs from depth to depth,
+so it moves by about 0.02 either side of 4.0 with no change in the design.
+Counted from the same runs over a whole number of periods (for example
+31 x 96 = 2,976 cycles at depth 24), it is 4.000 at every depth. The few IDs
+that are not reused at once wait for a read held back by a pull into a row or
+find no access waiting. So the tracker has 24 entries (memory IDs 0 to 23), the
+depth nearest to the planned cell count, and ``READ_CAP`` is 3.
 
 Flops and cells
 ~~~~~~~~~~~~~~~
@@ -450,6 +542,52 @@ setup slack after placement (SS, ``func``, ideal  +129 ps
 clocks)
 SLVT cells                                        1.3% of cells
 ================================================= =============================================
+
+With the three tables, synthesis at depth 24 gives the figures below. The flops by unit
+come from the register record of the whole block. The cells by unit come from
+synthesizing each unit on its own with the same libraries and settings, so they
+are a little larger than the unit's share of the flat netlist.
+
+====================== ======== ========= ==============================================
+unit                   flops    cells     notes
+====================== ======== ========= ==============================================
+snoop slots            1,487    10,959    16 slots, stages 3 and 4, the match
+tracker                1,305    5,400     24 entries
+return rows            1,951    9,257     32 rows, 34-bit line address each
+retry scheduler        329      1,650     one backoff counter a slot
+memory port            535      2,079     ID pool, AR and AW registers, read beats
+data path              2,708    6,344     SRAM ports, mux, merge, write engine
+DMA ports (six)        9,898    38,040    6,340 cells each
+arbiter                638      2,464
+DMA queue              90       476
+snoop combiner         119      357
+configuration          152      655
+clock root, reset      19
+whole block            19,231   74,630    flat synthesis, so the units do not add up
+====================== ======== ========= ==============================================
+
+=============================================== =============================================
+figure                                          synthesis, depth 24
+=============================================== =============================================
+flops                                           19,231 (run r02: 17,592)
+clock gates                                     90 (run r02: 44)
+cells after synthesis                           74,630 (run r02: 69,018)
+area after synthesis, macros included           12,719 um2, of which 1,724 um2 macros
+standard-cell area after synthesis              10,995 um2 (frozen: 10,054 um2)
+worst slack by the layout estimate of synthesis +5 ps, from the pull queue to a return row
+stage-3 match, STA with ideal wires             +265 ps, grant register to a return-row hit
+memory pins to the AR and AW registers, STA     +187 ps
+with ideal wires
+=============================================== =============================================
+
+The block has about 5,600 cells more than at run r02. The three tables cost
+more than the tracker that they replace, and the DMA ports hold about 600 flops
+less, because a port no longer tracks tags. The standard-cell area is 941 um2 (9%) above the figure that the outline was
+frozen with. Sized as in the next section, it would need a core of about
+27,700 um2 at 56% utilization instead of 25,686 um2, or about 60% in the frozen
+outline. The slacks above are estimates before placement, and the paths from
+the memory port's pins depend on the memory port's registers staying near the
+east edge.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
@@ -566,42 +704,65 @@ Throughput and entry life
 The memory port must move one line every four cycles, reads and writes
 together, while the memory round trip R stays under four cycles per tracker
 entry. The round trip runs from the address handshake at the memory port to the
-last read beat or the write response. By Little's law the entries in use equal
-the rate times the life of an entry, so at one line every four cycles an entry
-may live at most 4 x ``TRACKER_DEPTH`` = 104 cycles at depth 26. An entry lives
-for R plus the block's own overhead h (from allocation to the address handshake,
-and from the last beat or write response until it is freed), so the rate holds
-while R + h <= 104, and otherwise the memory port moves a line every
-(R + h) / 26 cycles.
+last read beat or the write response, which is how the testbench's memory
+model counts it. By Little's law the entries in use equal the rate times the
+life of an entry. An entry is taken in the cycle of the handshake and is on the
+memory port again in the cycle after its last beat or response, so it lives
+exactly R + 1 cycles, and ``TRACKER_DEPTH`` entries carry one line every
+(R + 1) / ``TRACKER_DEPTH`` cycles. That is at most four cycles while
+R + 1 <= 4 x ``TRACKER_DEPTH``, which is the requirement itself, at every depth.
+At depth 24 the at-limit run (R = 95) needs every entry to be reissued in the
+cycle after it is freed.
 
-=================================== ============ =========================
-round trip                          R (cycles)   largest h that holds
-=================================== ============ =========================
-workload run (3 x depth)            78           26
-longest allowed (4 x depth - 1)     103          1
-=================================== ============ =========================
+This holds only if a transaction is waiting for memory whenever an entry is
+freed, so none of the other tables may run out first. Each is sized by Little's
+law on its own life at one line every four cycles.
 
-So any overhead above one cycle per entry life misses 4.0 cycles per line at the
-longest allowed round trip. The present architecture cannot avoid it. Even a
-``DMA_RD`` whose port takes the line at once spends the snoop cycle before its
-address handshake and the input register and buffer write after its last beat,
-and a write waits for its combined response (seven cycles) and any pull before
-memory sees it. This is a known open miss. The at-limit run of the testbench
-(round trip 4 x depth - 1) measures it as ``mem_cycles_per_line_at_limit``, and
-the figure stands in ``signoff/pending`` until it holds. From a measured figure
-c above 4.0 the overhead is h = 26c - 103, and the longest round trip that holds
-the rate is 4 x 26 - h.
+================== ======= ============================================= =============== ==========
+table              size    life                                          in use at the   limit
+                                                                         full rate
+================== ======= ============================================= =============== ==========
+snoop slots        16      about 10 cycles from allocation to the issue  3, or 5 if      see below
+                           of a memory access, about 20 with a pull      every line is
+                                                                         pulled
+tracker entries    depth   R + 1                                         depth           the
+                                                                                         requirement
+return rows        32      R + 1 + d for a read from memory, where d is  26 at depth 24  R + d <=
+                           about 8 cycles from the last beat to the      (R = 95),       127
+                           last fill beat or port beat                   reads alone
+intervention slots 16      about 20 cycles from the combined response to 5, and more     RETRY when
+                           the last beat read, plus the wait for a       while writes    full
+                           tracker entry and any W backpressure          wait
+================== ======= ============================================= =============== ==========
 
-At depth 26 the at-limit run gives ``mem_cycles_per_line_at_limit`` = 4.878, so
-h = 26 x 4.878 - 103 = about 24 cycles, and one line every four cycles holds up
-to a round trip of about 104 - 24 = 80 cycles.
+The snoop slots also hold transactions that wait behind another on their line,
+that back off after a retry or that wait for an entry, and admission keeps four
+in hand. At one line every four cycles with every line pulled, 16 slots still
+leave seven for these. A core can have at most 12 reads that have left their
+slots and wait for their fills, because stage 4 gives it no slot whose tag one
+of them holds. One core alone therefore reads at most a line every
+(R + 18) / 12 cycles, about 9 at R = 95, and the full rate needs the
+requests of several cores or of the DMA ports.
 
-The workload run has 104 - 78 = 26 cycles of overhead to spare, which covers
-the 24 measured at the limit, and its ``mem_cycles_per_line`` must be at most 4.0
-(see Tracker depth). Note that DMA reads alone can hold at most
-6 x ``READ_CAP`` = 18 entries, so they keep the rate only up to a round trip of
-4 x 18 - h = 72 - h, about 48 cycles. The workload keeps the rest of the tracker
-busy with core requests and DMA writes.
+Return rows hold only reads. With reads alone at the longest round trip
+(R = 4 x depth - 1) they bind from depth 31 on, because 4 x depth + 8 must not
+exceed 4 x 32 = 128. Writes take no row, so a mix of reads and writes moves
+that bound further out. The RTL still takes depths 31 and 32, as the
+requirements allow, and the depth chosen below is far from the bound.
+
+Memory reads and pulled reads also share the write port of the read-return
+buffer, one beat a cycle. Reads alone at one line every four cycles fill it, so
+a read that a core supplies then holds back memory reads until the beat queue
+is empty (Data path). Pulled reads and memory reads together move at most one
+line every four cycles into the block.
+
+The DMA ports alone cannot keep the memory port busy at long round trips. Their
+read lines are capped at 6 x ``READ_CAP`` = 18, each living about R + 30
+cycles from the DMA queue to its last beat at the port, and their write lines at
+30 write slots, each living about R + 30 cycles from its last W beat to the
+memory write response. At R = 95 the DMA reads alone give a line every
+6.9 cycles and the DMA writes alone a line every 4.2 cycles. The workload
+keeps the rest of the memory port busy with core requests.
 
 Floorplan
 ---------
@@ -702,15 +863,17 @@ through every chain on the final netlist.
 Protocol models
 ---------------
 
-The bus rules and the tracker pipeline are model-checked before the RTL is
+The bus rules and the request pipeline are model-checked before the RTL is
 written, each at the smallest size at which requests collide. The message model
 covers the commands, answers and combined responses of the interface
 specification, and treats any message that a state does not expect as an
-error. The pipeline model follows the five stages cycle by cycle, with the
-tracker, the match bypass, retirement forwarding, link clearing and the entry
-life above, and no other stall or bypass. Both check ownership (one M or E copy,
-or only S copies), data, the order on a line and deadlock, and each
-counterexample becomes a testbench case.
+error. The pipeline model follows the five stages cycle by cycle, with the snoop
+slots, the tracker entries and the return rows, the match bypass, the
+completions and moves forwarded into stages 3 and 4, the successor links, the
+AR or AW register and the ID freed at the pins, and no other stall or bypass.
+Both check ownership (one M or E copy, or only S copies), data, the order on a
+line and deadlock, and each counterexample becomes a testbench case. The models
+and what they leave out are described beside them.
 
 Sign-off targets
 ----------------
@@ -726,8 +889,8 @@ SRAMs at exactly their required power figures                the sign-off power 
 signals on M1 to M7 only                                     ``signoff`` against the specification's limits
 one line every four cycles (workload run)                    ``signoff`` goal on
                                                              ``bench_mem_cycles_per_line``
-one line every four cycles at the longest allowed round trip the at-limit run, listed in ``signoff/pending``
-                                                             until it holds
+one line every four cycles at the longest allowed round trip ``signoff`` goal on
+                                                             ``bench_mem_cycles_per_line_at_limit``
 outline from the utilization and aspect ratio                die-area goal at RTL freeze, and the floorplan
                                                              check
 SLVT at most 35% of cells                                    the project's script

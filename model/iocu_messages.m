@@ -62,7 +62,6 @@ type
     command : Command;
     phase : Phase;
     retries : 0..RETRY_LIMIT;
-    readIssued : boolean;
     readOutstanding : boolean;
     readValue : Value;
     data : Value;
@@ -139,7 +138,6 @@ begin
   tracker[chosen].command := command;
   tracker[chosen].phase := WAITING;
   tracker[chosen].retries := 0;
-  tracker[chosen].readIssued := false;
   tracker[chosen].readOutstanding := false;
 
   order[l].slot[order[l].count] := chosen;
@@ -525,10 +523,6 @@ ruleset l : Line; busy : Source do
   begin
     e := order[l].slot[0];
     tracker[e].phase := SNOOPED;
-    if IsRead(tracker[e].command) & !tracker[e].readIssued then
-      tracker[e].readIssued := true;
-      tracker[e].readOutstanding := true;
-    endif;
     message := Compose(e, SNOOP);
     for c : Core do
       CoreSnoop(c, message, c = busy);
@@ -629,12 +623,10 @@ ruleset l : Line do
     case MEMORY:
       switch command
       case RD, RDX, DMA_RD:
+        -- The read is issued only now, after the combined response.
         assert memory[l] = latest[l] "memory read of a stale line";
-        if tracker[e].readOutstanding then
-          tracker[e].phase := READING;
-        else
-          Deliver(e, tracker[e].readValue);
-        endif;
+        tracker[e].readOutstanding := true;
+        tracker[e].phase := READING;
       case DMA_WR:
         tracker[e].data := 1 - latest[l];
         latest[l] := tracker[e].data;

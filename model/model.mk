@@ -6,8 +6,8 @@ MODEL_CC ?= cc
 MODEL_LIMIT ?= 300
 
 MESSAGE_FIXES := FIX_SHARED_FROM_CLEAN_ONLY FIX_UPGRADE_MISS_AS_RDX FIX_WRITEBACK_SNOOPED
-PIPELINE_FIXES := FIX_RETIRE_FORWARD FIX_CLEAR_LINK FIX_READ_BEFORE_REUSE \
-	FIX_STAGE4_BYPASS FIX_GRANT_COVERS_PIPELINE
+PIPELINE_FIXES := FIX_COMPLETE_FORWARD FIX_MOVE_FORWARD FIX_STAGE4_BYPASS \
+	FIX_ROW_IN_MATCH FIX_SLOT_UNTIL_ENTRY FIX_FILL_TAG FIX_GRANT_COVERS_PIPELINE
 
 MODEL_PASSES := $(MODEL_BUILD)/iocu_messages.pass $(MODEL_BUILD)/iocu_pipeline.pass
 MODEL_FAILS := $(foreach fix,$(MESSAGE_FIXES),$(MODEL_BUILD)/iocu_messages.$(fix).fail) \
@@ -30,8 +30,12 @@ $(MODEL_BUILD)/iocu_messages.%.c: model/iocu_messages.m | $(MODEL_BUILD)
 	grep -q '^  $* : false;' $(basename $@).m
 	$(MODEL_RUMUR) --threads 1 --output $@ $(basename $@).m
 
+# Two transactions never run short of slots, so the grant check is switched
+# off with a third transaction.
 $(MODEL_BUILD)/iocu_pipeline.%.c: model/iocu_pipeline.m | $(MODEL_BUILD)
 	sed 's/^  $* : true;/  $* : false;/' $< > $(basename $@).m
+	if [ $* = FIX_GRANT_COVERS_PIPELINE ]; then \
+		sed -i 's/^  TRANSACTION_COUNT : 2;/  TRANSACTION_COUNT : 3;/' $(basename $@).m; fi
 	grep -q '^  $* : false;' $(basename $@).m
 	$(MODEL_RUMUR) --threads 1 --output $@ $(basename $@).m
 
