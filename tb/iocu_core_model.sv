@@ -11,9 +11,10 @@ class iocu_core_model;
   line_t wb_buffer[laddr_t];
   int frozen[laddr_t];
 
-  // requests
+  // requests, and those sent but not yet granted
   iocu_core_request outstanding[$];
   iocu_core_request directed[$];
+  iocu_core_request ungranted[$];
   int credits = 0;
   int credits_returned = 0;
   int requests_sent = 0;
@@ -67,6 +68,7 @@ class iocu_core_model;
     frozen.delete();
     outstanding.delete();
     directed.delete();
+    ungranted.delete();
     answer_due.delete();
     supply_tag.delete();
     supply_data.delete();
@@ -204,7 +206,7 @@ class iocu_core_model;
     return ANS_MISS;
   endfunction
 
-  function bit match_request(int now, laddr_t line, int cmd, int tag);
+  function iocu_core_request match_request(int now, laddr_t line, int cmd, int tag);
     foreach (outstanding[i]) begin
       iocu_core_request r = outstanding[i];
       if (r.snooped || r.line != line)
@@ -213,19 +215,13 @@ class iocu_core_model;
         fail($sformatf("core %0d request %s of line %h is snooped as %s", id, cmd_name(r.cmd), line, cmd_name(cmd)));
       r.snooped = 1;
       r.tag = tag;
+      r.snoop_cycle = now;
       first_snoops++;
       if (first_snoops > credits_returned - CORE_CREDITS)
         fail($sformatf("core %0d request %s of line %h snooped before its credit came back (%0d snoops, %0d credits returned after the first %0d)",
                        id, cmd_name(cmd), line, first_snoops, credits_returned - CORE_CREDITS, CORE_CREDITS));
-      return 1;
+      return r;
     end
-    return 0;
-  endfunction
-
-  function iocu_core_request find_tag(int tag);
-    foreach (outstanding[i])
-      if (outstanding[i].snooped && outstanding[i].tag == tag)
-        return outstanding[i];
     return null;
   endfunction
 
@@ -266,11 +262,14 @@ class iocu_core_model;
     end
 
     if (requester) begin
-      iocu_core_request r = find_tag(s.tag);
+      iocu_core_request r = null;
+      if (s.txn != null)
+        r = s.txn.request;
       if (r == null) begin
         fail($sformatf("core %0d got a combined response for tag %0d, which is not one of its requests", id, s.tag));
         return;
       end
+      r.response_cycle = now;
       if (kind == KIND_RETRY) begin
         if (s.cmd == CMD_UPG && s.answers[id] == ANS_MISS)
           r.cmd = CMD_RDX;
@@ -297,11 +296,13 @@ class iocu_core_model;
               if (store_after_upgrade)
                 store(line);
             end
+            r.done_cycle = now;
             finish_request(r);
             completed++;
           end
           CMD_WB: begin
             wb_buffer.delete(line);
+            r.done_cycle = now;
             finish_request(r);
             completed++;
           end
@@ -356,18 +357,18 @@ class iocu_core_model;
     return value;
   endfunction
 
-  function void install(int now, int tag, line_t value);
-    iocu_core_request r = find_tag(tag);
+  function void install(int now, iocu_core_request r, line_t value);
     if (r == null) begin
-      fail($sformatf("core %0d received a fill for tag %0d that it does not expect", id, tag));
+      fail($sformatf("core %0d received a fill that it does not expect", id));
       return;
     end
     if (!r.committed) begin
-      fail($sformatf("core %0d received a fill for tag %0d before its combined response", id, tag));
+      fail($sformatf("core %0d received a fill for tag %0d before its combined response", id, r.tag));
       return;
     end
     state[r.line] = r.install_state;
     data[r.line] = value;
+    r.done_cycle = now;
     finish_request(r);
     completed++;
   endfunction
@@ -438,7 +439,12 @@ class iocu_core_model;
   endfunction
 
   function void step(int now, bit credit);
+    // credits after the first CORE_CREDITS come back at the grants, in the order sent
     if (credit) begin
+      if (credits_returned >= CORE_CREDITS && ungranted.size() != 0) begin
+        iocu_core_request granted = ungranted.pop_front();
+        granted.granted = now;
+      end
       credits++;
       credits_returned++;
       if (credits > CORE_CREDITS)
@@ -505,6 +511,7 @@ class iocu_core_model;
         credits--;
         requests_sent++;
         outstanding.push_back(r);
+        ungranted.push_back(r);
       end
     end
   endfunction

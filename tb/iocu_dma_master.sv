@@ -55,6 +55,7 @@ class iocu_dma_master;
 
   // progress
   int beats_read = 0;
+  int beats_written = 0;
   int bursts_written = 0;
 
   function new(int port_number, iocu_ref_model model, bit [63:0] seed);
@@ -221,6 +222,7 @@ class iocu_dma_master;
     if (wvalid && wready_in) begin
       iocu_dma_burst b = w_queue[0];
       score.dma_w(port, b, w_beat, now);
+      beats_written++;
       w_beat++;
       if (w_beat > b.len) begin
         void'(w_queue.pop_front());

@@ -6,6 +6,7 @@ class iocu_mem_model;
   line_t contents[laddr_t];
   int round_trip = 20;
   int ready_percent = 100;
+  int wready_hold_until = 0;
   bit interleave = 0;
 
   // lines that answer with an error
@@ -27,6 +28,7 @@ class iocu_mem_model;
   beat_t w_data[$];
   bit [15:0] w_strb[$];
   bit w_last[$];
+  int w_cycle[$];
   int b_due[$];
   int b_id[$];
   laddr_t b_line[$];
@@ -34,7 +36,13 @@ class iocu_mem_model;
   mask_t b_mask[$];
   bit [1:0] b_resp[$];
 
-  bit outstanding[TRACKER_DEPTH];
+  bit outstanding[MAX_DEPTH];
+  int issue_cycle[MAX_DEPTH];
+  int free_cycle[MAX_DEPTH];
+
+  // an address still waiting for its handshake on AR and on AW
+  bit ar_waiting = 0;
+  bit aw_waiting = 0;
 
   // outputs for the next cycle
   bit arready = 0;
@@ -49,16 +57,55 @@ class iocu_mem_model;
   bit [4:0] bid = 0;
   bit [1:0] bresp = 0;
 
-  // throughput
+  // throughput and activity
   int lines_done = 0;
   int reads_done = 0;
   int writes_done = 0;
+  int r_beats = 0;
+  int w_beats = 0;
+  int accesses = 0;
+  int reused_at_once = 0;
+
+  // round trips seen, from the address handshake to the last read beat or the write response
+  int read_trip_low = 0;
+  int read_trip_high = 0;
+  int write_trip_low = 0;
+  int write_trip_high = 0;
 
   function new(iocu_ref_model model, bit [63:0] seed);
     score = model;
     rng = new(seed ^ 64'h77);
-    for (int i = 0; i < TRACKER_DEPTH; i++)
+    for (int i = 0; i < MAX_DEPTH; i++) begin
       outstanding[i] = 0;
+      issue_cycle[i] = 0;
+      free_cycle[i] = -10;
+    end
+    clear_counts();
+  endfunction
+
+  function void clear_counts();
+    r_beats = 0;
+    w_beats = 0;
+    accesses = 0;
+    reused_at_once = 0;
+    read_trip_low = 1 << 30;
+    read_trip_high = 0;
+    write_trip_low = 1 << 30;
+    write_trip_high = 0;
+  endfunction
+
+  function void record_trip(bit write, int cycles);
+    if (write) begin
+      if (cycles < write_trip_low)
+        write_trip_low = cycles;
+      if (cycles > write_trip_high)
+        write_trip_high = cycles;
+    end else begin
+      if (cycles < read_trip_low)
+        read_trip_low = cycles;
+      if (cycles > read_trip_high)
+        read_trip_high = cycles;
+    end
   endfunction
 
   // the controller drops its transfers; the array keeps its contents
@@ -73,19 +120,22 @@ class iocu_mem_model;
     w_data.delete();
     w_strb.delete();
     w_last.delete();
+    w_cycle.delete();
     b_due.delete();
     b_id.delete();
     b_line.delete();
     b_value.delete();
     b_mask.delete();
     b_resp.delete();
-    for (int i = 0; i < TRACKER_DEPTH; i++)
+    for (int i = 0; i < MAX_DEPTH; i++)
       outstanding[i] = 0;
     arready = 0;
     awready = 0;
     wready = 0;
     rvalid = 0;
     bvalid = 0;
+    ar_waiting = 0;
+    aw_waiting = 0;
   endfunction
 
   function line_t peek(laddr_t line);
@@ -105,7 +155,7 @@ class iocu_mem_model;
 
   function int busy_ids();
     int count = 0;
-    for (int i = 0; i < TRACKER_DEPTH; i++)
+    for (int i = 0; i < MAX_DEPTH; i++)
       if (outstanding[i])
         count++;
     return count;
@@ -166,13 +216,41 @@ class iocu_mem_model;
                      bit awvalid, int awid, bit [39:0] awaddr, int awlen, int awsize, int awburst,
                      bit wvalid, beat_t wdata, bit [15:0] wstrb, bit wlast,
                      bit rready_in, bit bready_in);
+    bit ar_taken = arvalid && arready;
+    bit aw_taken = awvalid && awready;
+    bit ar_new = arvalid && !ar_waiting;
+    bit aw_new = awvalid && !aw_waiting;
+    ar_waiting = arvalid && !arready;
+    aw_waiting = awvalid && !awready;
+
+    // An ID may be on AR or AW again only from the cycle after its last read
+    // beat or its write response, so these checks come before this cycle's
+    // beats retire. The payload is stable until the handshake, and the
+    // reference model takes the access in its first cycle.
+    if (ar_new) begin
+      if (arid < MAX_DEPTH && outstanding[arid])
+        fail($sformatf("memory read with ID %0d while that ID has an access outstanding", arid));
+      score.mem_ar(now, arid, araddr[39:6]);
+    end
+    if (aw_new) begin
+      if (awid < MAX_DEPTH && outstanding[awid])
+        fail($sformatf("memory write with ID %0d while that ID has an access outstanding", awid));
+      score.mem_aw(now, awid, awaddr[39:6]);
+    end
+    if (ar_new && aw_new)
+      fail($sformatf("mem_arvalid and mem_awvalid rise in the same cycle (IDs %0d and %0d); at most one access starts in a cycle",
+                     arid, awid));
+
     // beats and responses of this cycle
     if (rvalid) begin
+      r_beats++;
       if (!rready_in)
         fail("mem_rready is low while the block is out of reset");
       score.mem_r_beat(now, int'(rid), slot_beat[now], rlast, rresp, rdata);
       if (rlast) begin
+        record_trip(0, now - issue_cycle[rid]);
         outstanding[rid] = 0;
+        free_cycle[rid] = now;
         lines_done++;
         reads_done++;
       end
@@ -185,40 +263,48 @@ class iocu_mem_model;
       if (!bready_in)
         fail("mem_bready is low while the block is out of reset");
       score.mem_b(now, int'(bid), bresp);
+      record_trip(1, now - issue_cycle[bid]);
       outstanding[bid] = 0;
+      free_cycle[bid] = now;
       lines_done++;
       writes_done++;
     end
 
     // address handshakes
-    if (arvalid && arready) begin
+    if (ar_taken) begin
       if (arlen != 3 || arsize != 4 || arburst != 1 || araddr[5:0] != 0)
         fail($sformatf("memory read at %h with len %0d size %0d burst %0d; every access is one 4-beat INCR line",
                        araddr, arlen, arsize, arburst));
-      if (arid < TRACKER_DEPTH && outstanding[arid])
-        fail($sformatf("memory read with ID %0d while that ID has an access outstanding", arid));
-      if (arid < TRACKER_DEPTH)
+      if (arid < MAX_DEPTH) begin
         outstanding[arid] = 1;
+        issue_cycle[arid] = now;
+        accesses++;
+        if (free_cycle[arid] == now - 1)
+          reused_at_once++;
+      end
       schedule_read(now, arid, araddr[39:6]);
-      score.mem_ar(now, arid, araddr[39:6]);
     end
-    if (awvalid && awready) begin
+    if (aw_taken) begin
       if (awlen != 3 || awsize != 4 || awburst != 1 || awaddr[5:0] != 0)
         fail($sformatf("memory write at %h with len %0d size %0d burst %0d; every access is one 4-beat INCR line",
                        awaddr, awlen, awsize, awburst));
-      if (awid < TRACKER_DEPTH && outstanding[awid])
-        fail($sformatf("memory write with ID %0d while that ID has an access outstanding", awid));
-      if (awid < TRACKER_DEPTH)
+      if (awid < MAX_DEPTH) begin
         outstanding[awid] = 1;
+        issue_cycle[awid] = now;
+        accesses++;
+        if (free_cycle[awid] == now - 1)
+          reused_at_once++;
+      end
       aw_id.push_back(awid);
       aw_line.push_back(awaddr[39:6]);
       aw_cycle.push_back(now);
-      score.mem_aw(now, awid, awaddr[39:6]);
     end
     if (wvalid && wready) begin
+      w_beats++;
       w_data.push_back(wdata);
       w_strb.push_back(wstrb);
       w_last.push_back(wlast);
+      w_cycle.push_back(now);
     end
 
     // a write is complete with its address and four beats
@@ -226,6 +312,7 @@ class iocu_mem_model;
       line_t value = 0;
       mask_t mask = 0;
       int due;
+      int last_beat = w_cycle[3];
       for (int k = 0; k < 4; k++) begin
         if (w_last[k] != (k == 3))
           fail($sformatf("memory write ID %0d: WLAST %0b on beat %0d", aw_id[0], w_last[k], k));
@@ -236,8 +323,10 @@ class iocu_mem_model;
         void'(w_data.pop_front());
         void'(w_strb.pop_front());
         void'(w_last.pop_front());
+        void'(w_cycle.pop_front());
       end
-      score.mem_w_line(now, aw_id[0], aw_line[0], value, mask);
+      score.mem_w_line(now, aw_id[0], aw_line[0], value, mask, last_beat);
+      // data that arrives late delays the response past the round trip
       due = aw_cycle[0] + round_trip;
       if (due <= now)
         due = now + 1;
@@ -283,6 +372,6 @@ class iocu_mem_model;
 
     arready = can_schedule(now + 1);
     awready = rng.chance(ready_percent);
-    wready = rng.chance(ready_percent);
+    wready = now + 1 >= wready_hold_until && rng.chance(ready_percent);
   endfunction
 endclass

@@ -10,6 +10,7 @@ class iocu_dma_line;
   mask_t mask = 0;
   int w_left = 0;
   bit addressed = 0;
+  int handed_in = -1;
   bit snooped = 0;
   bit committed = 0;
   bit done = 0;
@@ -50,18 +51,20 @@ class iocu_dma_burst;
   bit [1:0] result = AXI_OKAY;
 endclass
 
-// one tracker entry's transaction, from its first snoop until its tag is free
+// one transaction, from its first snoop until nothing at the pins refers to it
 class iocu_txn;
   int tag = 0;
   laddr_t line = 0;
   int cmd = 0;
   int source = 0;
+  iocu_core_request request = null;
   int first_snoop = 0;
   int last_snoop = 0;
   int snoops = 0;
   int retries = 0;
   int last_response = 0;
   bit awaiting_snoop = 0;
+  bit contended = 0;
   bit expect_rdx = 0;
 
   bit committed = 0;
@@ -74,14 +77,19 @@ class iocu_txn;
   bit fill_pending = 0;
   line_t fill_data = 0;
 
+  // memory accesses, each under the ID of a tracker entry
+  bit may_read = 0;
   bit mem_rd_expected = 0;
   bit mem_rd_issued = 0;
   bit mem_rd_done = 0;
   int mem_beat_cycle[4];
   bit [1:0] mem_rd_code = AXI_OKAY;
+  int mem_id = -1;
+  int mem_offered = -1;
   bit mem_wr_expected = 0;
   bit mem_wr_issued = 0;
   bit mem_wr_data_seen = 0;
+  int w_last_cycle = -1;
   bit mem_wr_done = 0;
   line_t mem_wr_data = 0;
   mask_t mem_wr_mask = 0;
@@ -90,6 +98,10 @@ class iocu_txn;
   int complete_cycle = 0;
   bit released = 0;
   iocu_dma_line dma = null;
+
+  // the line in a return row, from the read or the pull until it has left
+  int row_start = -1;
+  int row_end = -1;
 
   function string describe();
     return $sformatf("tag %0d %s line %h from %s", tag, cmd_name(cmd), line, source_name(source));
@@ -117,16 +129,21 @@ class iocu_snoop;
   endfunction
 endclass
 
-// one request of a core
+// one request of a core, with its cycles at the pins
 class iocu_core_request;
   laddr_t line = 0;
   int cmd = 0;
   int sent = 0;
+  int granted = -1;
   int tag = -1;
   bit snooped = 0;
   bit committed = 0;
   int install_state = ST_I;
   int serial = 0;
+  int snoop_cycle = -1;
+  int response_cycle = -1;
+  int done_cycle = -1;
+  iocu_txn txn = null;
 endclass
 
 // DMA lines waiting for their snoop, per port and line

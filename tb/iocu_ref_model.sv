@@ -15,16 +15,18 @@ class iocu_ref_model;
   int unsigned retry_responses = 0;
   int unsigned failed_responses = 0;
 
-  // tracker entries as seen at the pins
-  iocu_txn txns[TRACKER_DEPTH];
-  int line_owner[laddr_t];
+  // transactions as seen at the pins: every open one, the holder of each
+  // snoop tag, the one behind each memory ID and the youngest on each line
+  iocu_txn open_txns[$];
+  iocu_txn tag_holder[MAX_DEPTH];
+  iocu_txn id_holder[MAX_DEPTH];
+  iocu_txn line_owner[laddr_t];
+  bit line_access[laddr_t];
+  iocu_txn row_holders[$];
+  iocu_txn pulled_writes[$];
   iocu_snoop pipeline[$];
   iocu_txn_queue pulls_due[CORES];
   int last_pull = -1000;
-  int early_read_cycle[TRACKER_DEPTH];
-  laddr_t early_read_line[TRACKER_DEPTH];
-  bit mem_rd_out[TRACKER_DEPTH];
-  bit mem_wr_out[TRACKER_DEPTH];
 
   // fill in progress
   iocu_txn fill_txn = null;
@@ -50,14 +52,13 @@ class iocu_ref_model;
   int conversions = 0;
   int snoops_total = 0;
   int pulls = 0;
+  int tag_reuse_pending_fill = 0;
+  int room_retries = 0;
 
   function new();
-    for (int t = 0; t < TRACKER_DEPTH; t++) begin
-      txns[t] = null;
-      early_read_cycle[t] = -1;
-      early_read_line[t] = 0;
-      mem_rd_out[t] = 0;
-      mem_wr_out[t] = 0;
+    for (int i = 0; i < MAX_DEPTH; i++) begin
+      tag_holder[i] = null;
+      id_holder[i] = null;
     end
     for (int p = 0; p < PORTS; p++) begin
       read_held[p] = 0;
@@ -77,13 +78,15 @@ class iocu_ref_model;
 
   // reset of the block and of every attached interface
   function void reset();
-    for (int t = 0; t < TRACKER_DEPTH; t++) begin
-      txns[t] = null;
-      early_read_cycle[t] = -1;
-      mem_rd_out[t] = 0;
-      mem_wr_out[t] = 0;
+    for (int i = 0; i < MAX_DEPTH; i++) begin
+      tag_holder[i] = null;
+      id_holder[i] = null;
     end
+    open_txns.delete();
     line_owner.delete();
+    line_access.delete();
+    row_holders.delete();
+    pulled_writes.delete();
     pipeline.delete();
     for (int c = 0; c < CORES; c++)
       begin
@@ -137,38 +140,133 @@ class iocu_ref_model;
     return int'(retry_ctrl[15:8]);
   endfunction
 
-  function bit other_waits_to_reenter(int tag);
-    for (int other = 0; other < TRACKER_DEPTH; other++)
-      if (other != tag && open_txn(txns[other]) && txns[other].awaiting_snoop)
-        return 1;
-    return 0;
+  // Transactions that wait to be snooped again: the retried ones, and those
+  // woken because the one ahead of them on their line has completed. A woken
+  // one is seen at the pins as a core request granted before that completion,
+  // or a DMA line handed in before it, that has not been snooped yet.
+  function int waiting_to_reenter(int now);
+    int count = 0;
+    foreach (open_txns[i])
+      if (open_txns[i].awaiting_snoop)
+        count++;
+    for (int c = 0; c < CORES; c++)
+      foreach (cores[c].outstanding[i]) begin
+        iocu_core_request r = cores[c].outstanding[i];
+        if (!r.snooped && r.granted >= 0 && woken_line(r.line, r.granted, now))
+          count++;
+      end
+    foreach (waiting_reads[key]) begin
+      iocu_line_queue waiting = waiting_reads[key];
+      foreach (waiting.items[i])
+        if (woken_line(key[33:0], waiting.items[i].handed_in, now))
+          count++;
+    end
+    foreach (waiting_writes[key]) begin
+      iocu_line_queue waiting = waiting_writes[key];
+      foreach (waiting.items[i])
+        if (waiting.items[i].w_left == 0 && woken_line(key[33:0], waiting.items[i].handed_in, now))
+          count++;
+    end
+    return count;
+  endfunction
+
+  function bit woken_line(laddr_t line, int since, int now);
+    iocu_txn owner;
+    if (!line_owner.exists(line))
+      return 0;
+    owner = line_owner[line];
+    return owner.complete && owner.complete_cycle < now && since <= owner.complete_cycle;
+  endfunction
+
+  // A retried transaction whose wait overlaps another transaction's wait to
+  // be snooped again has no upper bound on its backoff.
+  function void note_contention(int now);
+    int waiting = 0;
+    foreach (open_txns[i])
+      if (open_txns[i].awaiting_snoop)
+        waiting++;
+    if (waiting == 0)
+      return;
+    waiting = waiting_to_reenter(now);
+    if (waiting > 1)
+      foreach (open_txns[i])
+        if (open_txns[i].awaiting_snoop)
+          open_txns[i].contended = 1;
+  endfunction
+
+  // pulled WB and DMA_WR lines whose last W beat has not been at the memory
+  // port a few cycles ago, which the IOCU may still count against its room
+  localparam int ROOM_SLACK = 4;
+
+  function int pulled_lines_held(int now);
+    int count = 0;
+    foreach (pulled_writes[i])
+      if (pulled_writes[i].response_cycle < now &&
+          (pulled_writes[i].w_last_cycle < 0 || pulled_writes[i].w_last_cycle >= now - ROOM_SLACK))
+        count++;
+    return count;
   endfunction
 
   function bit idle();
-    if (pipeline.size() != 0 || fill_txn != null)
+    if (pipeline.size() != 0 || fill_txn != null || open_txns.size() != 0)
       return 0;
-    for (int t = 0; t < TRACKER_DEPTH; t++)
-      if (open_txn(txns[t]))
-        return 0;
     for (int p = 0; p < PORTS; p++)
       if (read_order[p].items.size() != 0 || write_order[p].items.size() != 0)
         return 0;
     return 1;
   endfunction
 
+  // tracker entries in use: memory IDs with an access outstanding
   function int entries_in_use();
     int count = 0;
-    for (int t = 0; t < TRACKER_DEPTH; t++)
-      if (open_txn(txns[t]))
+    for (int i = 0; i < MAX_DEPTH; i++)
+      if (id_holder[i] != null)
         count++;
     return count;
+  endfunction
+
+  // snoop tags that still hold their transaction
+  function int tags_in_use(int now);
+    int count = 0;
+    for (int i = 0; i < MAX_DEPTH; i++)
+      if (open_txn(tag_holder[i]))
+        if (slot_left_at(tag_holder[i]) >= now)
+          count++;
+    return count;
+  endfunction
+
+  // lines in the block from their read or pull until they have left
+  function int rows_in_use(int now);
+    int count = 0;
+    foreach (row_holders[i])
+      if (row_holders[i].row_start >= 0 && row_holders[i].row_start <= now && row_holders[i].row_end < 0)
+        count++;
+    return count;
+  endfunction
+
+  // The cycle in which a transaction leaves its snoop slot as seen at the
+  // pins, or NEVER while it still holds the slot.
+  function int slot_left_at(iocu_txn t);
+    if (t.released)
+      return t.first_snoop;
+    if (!t.committed)
+      return NEVER;
+    if (t.kind == KIND_FAILED || t.kind == KIND_DONE)
+      return t.response_cycle;
+    if (t.kind == KIND_MEMORY && (t.cmd == CMD_UPG || t.cmd == CMD_WB))
+      return t.response_cycle;
+    if (t.kind == KIND_INTERVENTION && (t.cmd == CMD_RD || t.cmd == CMD_RDX || t.cmd == CMD_DMA_RD))
+      return t.pull_cycle >= 0 ? t.pull_cycle + PULL_LATENCY + 3 : NEVER;
+    if (t.dma == null && t.cmd >= CMD_DMA_RD)
+      return t.response_cycle;
+    return t.mem_offered >= 0 ? t.mem_offered : NEVER;
   endfunction
 
   // ------------------------------------------------------------------
   // combined response rules
 
-  function void predict(iocu_snoop s, iocu_txn t, output int kind, output int pull_core,
-                        output bit shared, output bit counted, output bit convert);
+  function void predict(iocu_snoop s, iocu_txn t, int now, output int kind, output int pull_core,
+                        output bit shared, output bit counted, output bit convert, output bit room_may_retry);
     int requester = s.source < CORES ? s.source : -1;
     bit any_retry = 0;
     bit [1:0] answer[CORES];
@@ -177,6 +275,7 @@ class iocu_ref_model;
     shared = 0;
     counted = 0;
     convert = 0;
+    room_may_retry = 0;
     for (int c = 0; c < CORES; c++) begin
       answer[c] = s.answered[c] ? s.answers[c] : 2'(ANS_MISS);
       if (answer[c] == ANS_RETRY)
@@ -205,6 +304,7 @@ class iocu_ref_model;
       if (answer[requester] == ANS_DIRTY) begin
         kind = KIND_INTERVENTION;
         pull_core = requester;
+        room_may_retry = pulled_lines_held(now) >= 16;
         return;
       end
     end else begin
@@ -212,6 +312,7 @@ class iocu_ref_model;
         if (c != requester && answer[c] == ANS_DIRTY) begin
           kind = KIND_INTERVENTION;
           pull_core = c;
+          room_may_retry = s.cmd == CMD_DMA_WR && pulled_lines_held(now) >= 16;
           return;
         end
     end
@@ -267,17 +368,17 @@ class iocu_ref_model;
       on_snoop(now, snoop_addr, snoop_cmd, snoop_tag, snoop_source);
   endfunction
 
-  // completion and release of entries
+  // completion and release of transactions
   function void update(int now);
-    for (int tag = 0; tag < TRACKER_DEPTH; tag++) begin
-      iocu_txn t = txns[tag];
-      if (early_read_cycle[tag] >= 0 && now - early_read_cycle[tag] > 4) begin
-        fail($sformatf("memory read with ID %0d (line %h) in cycle %0d belongs to no snooped transaction",
-                       tag, early_read_line[tag], early_read_cycle[tag]));
-        early_read_cycle[tag] = -1;
-      end
-      if (!open_txn(t))
-        continue;
+    iocu_txn still_open[$];
+    iocu_txn still_held[$];
+    note_contention(now);
+    foreach (pulled_writes[i])
+      if (pulled_writes[i].w_last_cycle < 0 || pulled_writes[i].w_last_cycle >= now - 2 * ROOM_SLACK)
+        still_held.push_back(pulled_writes[i]);
+    pulled_writes = still_held;
+    foreach (open_txns[i]) begin
+      iocu_txn t = open_txns[i];
       if (!t.complete && t.committed && t.cmd == CMD_DMA_RD) begin
         if (t.kind == KIND_INTERVENTION && t.pull_cycle >= 0 && now >= t.pull_cycle + PULL_LATENCY + 3)
           complete(t, t.pull_cycle + PULL_LATENCY + 3);
@@ -285,9 +386,22 @@ class iocu_ref_model;
           complete(t, t.mem_beat_cycle[3] > t.response_cycle ? t.mem_beat_cycle[3] : t.response_cycle);
       end
       if (t.complete && (!t.mem_rd_expected || t.mem_rd_done) && (!t.mem_wr_expected || t.mem_wr_done) &&
-          !t.pull_pending && !t.fill_pending && (t.pull_cycle < 0 || now > t.pull_cycle + PULL_LATENCY + 3) &&
-          !mem_rd_out[tag] && !mem_wr_out[tag])
+          !t.pull_pending && !t.fill_pending && (t.pull_cycle < 0 || now > t.pull_cycle + PULL_LATENCY + 3))
         t.released = 1;
+      if (!t.released)
+        still_open.push_back(t);
+    end
+    open_txns = still_open;
+
+    // a DMA line leaves its row when its port has sent it
+    while (row_holders.size() != 0) begin
+      iocu_txn t = row_holders[0];
+      if (t.row_end < 0 && t.dma != null)
+        if (t.dma.delivered)
+          t.row_end = now;
+      if (t.row_end < 0)
+        break;
+      void'(row_holders.pop_front());
     end
   endfunction
 
@@ -300,6 +414,7 @@ class iocu_ref_model;
   function void on_snoop(int now, laddr_t line, int cmd, int tag, int source);
     iocu_snoop s = new();
     iocu_txn t;
+    iocu_txn holder;
     bit resnoop;
     s.t = now;
     s.line = line;
@@ -309,7 +424,7 @@ class iocu_ref_model;
     last_progress = now;
     trace($sformatf("snoop line %h %s tag %0d from %s", line, cmd_name(cmd), tag, source_name(source)));
 
-    if (tag >= tracker_depth || source >= CORES + PORTS || cmd > CMD_DMA_WR ||
+    if (tag >= SNOOP_SLOTS || source >= CORES + PORTS || cmd > CMD_DMA_WR ||
         (source < CORES && cmd > CMD_WB) || (source >= CORES && cmd < CMD_DMA_RD)) begin
       fail($sformatf("snoop with impossible fields: line %h %s tag %0d source %0d", line, cmd_name(cmd), tag, source));
       return;
@@ -317,14 +432,18 @@ class iocu_ref_model;
     snoops_by_source[source]++;
     snoops_total++;
 
-    t = txns[tag];
+    holder = tag_holder[tag];
     resnoop = 0;
-    if (open_txn(t))
-      resnoop = t.awaiting_snoop;
+    if (open_txn(holder))
+      resnoop = holder.awaiting_snoop;
     if (resnoop) begin
-      int expected_cmd = t.expect_rdx ? CMD_RDX : t.cmd;
-      int gap = now - t.last_response;
-      int needed = 4 * t.retries < backoff_cap() ? 4 * t.retries : backoff_cap();
+      int expected_cmd;
+      int gap;
+      int needed;
+      t = holder;
+      expected_cmd = t.expect_rdx ? CMD_RDX : t.cmd;
+      gap = now - t.last_response;
+      needed = 4 * t.snoops < backoff_cap() ? 4 * t.snoops : backoff_cap();
       if (t.line != line || t.source != source)
         fail($sformatf("snoop again of tag %0d names line %h from %s, but the retried transaction is %s",
                        tag, line, source_name(source), t.describe()));
@@ -332,9 +451,9 @@ class iocu_ref_model;
         fail($sformatf("retried %s snooped again as %s, expected %s", t.describe(), cmd_name(cmd), cmd_name(expected_cmd)));
       if (gap < needed)
         fail($sformatf("%s snooped again %0d cycles after its RETRY number %0d; at least min(4k, BACKOFF_CAP) = %0d required",
-                       t.describe(), gap, t.retries, needed));
-      // upper bound, counting every RETRY of the transaction, when no other one waits to re-enter
-      if (!other_waits_to_reenter(tag)) begin
+                       t.describe(), gap, t.snoops, needed));
+      // upper bound, when no other transaction waited to be snooped again meanwhile
+      if (!t.contended) begin
         int latest = (4 * t.snoops < backoff_cap() ? 4 * t.snoops : backoff_cap()) + RESNOOP_SLACK;
         if (gap > latest)
           fail($sformatf("%s snooped again %0d cycles after its RETRY number %0d with no other transaction waiting to re-enter; at most min(4k, BACKOFF_CAP) + %0d = %0d allowed",
@@ -348,20 +467,23 @@ class iocu_ref_model;
         conversions++;
         t.cmd = CMD_RDX;
         t.expect_rdx = 0;
-        t.mem_rd_expected = 1;
+        t.may_read = 1;
       end
       t.awaiting_snoop = 0;
+      t.contended = 0;
       t.snoops++;
       t.last_snoop = now;
     end else begin
-      if (open_txn(t)) begin
-        bit delivered = 1;
-        if (t.dma != null)
-          delivered = t.dma.delivered;
-        fail($sformatf("snoop of line %h from %s reuses tag %0d while %s is in use (complete %0b, fill %0b, pull %0b, memory read %0b/%0b, memory write %0b/%0b, delivered %0b)",
-                       line, source_name(source), tag, t.describe(), t.complete, t.fill_pending, t.pull_pending,
-                       t.mem_rd_expected, t.mem_rd_done, t.mem_wr_expected, t.mem_wr_done, delivered));
-      end
+      // a tag is free once its transaction has left the snoop slot
+      if (open_txn(holder))
+        if (slot_left_at(holder) >= now) begin
+          bit delivered = 1;
+          if (holder.dma != null)
+            delivered = holder.dma.delivered;
+          fail($sformatf("snoop of line %h from %s reuses tag %0d while %s still holds its snoop slot (committed %0b %s, pull %0b, memory access offered in cycle %0d, delivered %0b)",
+                         line, source_name(source), tag, holder.describe(), holder.committed,
+                         holder.committed ? kind_name(holder.kind) : "-", holder.pull_pending, holder.mem_offered, delivered));
+        end
       t = new();
       t.tag = tag;
       t.line = line;
@@ -372,40 +494,43 @@ class iocu_ref_model;
       t.snoops = 1;
       for (int k = 0; k < 4; k++)
         t.mem_beat_cycle[k] = -1;
-      if (cmd == CMD_RD || cmd == CMD_RDX || cmd == CMD_DMA_RD)
-        t.mem_rd_expected = 1;
+      t.may_read = cmd == CMD_RD || cmd == CMD_RDX || cmd == CMD_DMA_RD;
 
-      if (early_read_cycle[tag] >= 0) begin
-        if (t.mem_rd_expected && early_read_line[tag] == line)
-          t.mem_rd_issued = 1;
-        else
-          fail($sformatf("memory read with ID %0d in cycle %0d does not belong to the %s snooped with that tag",
-                         tag, early_read_cycle[tag], t.describe()));
-        early_read_cycle[tag] = -1;
-      end else if (mem_rd_out[tag])
-        fail($sformatf("tag %0d given to %s while a memory read under ID %0d is outstanding", tag, t.describe(), tag));
-      else if (mem_wr_out[tag])
-        fail($sformatf("tag %0d given to %s while a memory write under ID %0d is outstanding", tag, t.describe(), tag));
-      txns[tag] = t;
+      // A fill names its request by core and tag, so a core never gets the tag
+      // of one of its fills still to come. Other requesters may.
+      foreach (open_txns[i])
+        if (open_txns[i].tag == tag && open_txns[i].fill_pending) begin
+          if (open_txns[i].source == source)
+            fail($sformatf("snoop of line %h from core %0d with tag %0d while a fill with that tag to core %0d is still to come (%s)",
+                           line, source, tag, source, open_txns[i].describe()));
+          else
+            tag_reuse_pending_fill++;
+        end
+
+      tag_holder[tag] = t;
+      open_txns.push_back(t);
 
       if (source < CORES) begin
-        if (!cores[source].match_request(now, line, cmd, tag))
+        t.request = cores[source].match_request(now, line, cmd, tag);
+        if (t.request == null)
           fail($sformatf("snoop %s of line %h from core %0d, which has no such request outstanding",
                          cmd_name(cmd), line, source));
+        else
+          t.request.txn = t;
       end else
         match_dma_line(now, t);
     end
 
     // one transaction per line between snoop and completion
-    if (line_owner.exists(line) && line_owner[line] != tag) begin
-      iocu_txn owner = txns[line_owner[line]];
-      if (owner != null)
-        if (owner.line == line && (!owner.complete || owner.complete_cycle >= now))
+    if (line_owner.exists(line)) begin
+      iocu_txn owner = line_owner[line];
+      if (owner != t)
+        if (!owner.complete || owner.complete_cycle >= now)
           fail($sformatf("snoop of %s while %s on the same line has not completed (first snoop %0d, response %0d, %s)",
-                       t.describe(), owner.describe(), owner.first_snoop, owner.response_cycle,
-                       owner.committed ? kind_name(owner.kind) : "no response yet"));
+                         t.describe(), owner.describe(), owner.first_snoop, owner.response_cycle,
+                         owner.committed ? kind_name(owner.kind) : "no response yet"));
     end
-    line_owner[line] = tag;
+    line_owner[line] = t;
 
     s.txn = t;
     pipeline.push_back(s);
@@ -427,7 +552,7 @@ class iocu_ref_model;
       dma_line = waiting.items.pop_front();
       read_held[port]++;
       if (read_held[port] > read_cap)
-        fail($sformatf("port %0d holds %0d read lines with an entry and undelivered data; READ_CAP is %0d",
+        fail($sformatf("port %0d holds %0d snooped read lines whose data it has not sent; READ_CAP is %0d",
                        port, read_held[port], read_cap));
     end else begin
       if (!waiting_writes.exists(key) || waiting_writes[key].items.size() == 0) begin
@@ -452,8 +577,16 @@ class iocu_ref_model;
     bit shared;
     bit counted;
     bit convert;
-    predict(s, t, kind, pull_core, shared, counted, convert);
+    bit room_may_retry;
+    predict(s, t, now, kind, pull_core, shared, counted, convert, room_may_retry);
     last_progress = now;
+
+    // with no room for the pulled line a RETRY replaces the INTERVENTION, and counts only in k
+    if (room_may_retry && pin_kind == KIND_RETRY) begin
+      kind = KIND_RETRY;
+      pull_core = -1;
+      room_retries++;
+    end
     trace($sformatf("response tag %0d %s shared %0b (expected %s) answers%s", s.tag, pin_kind >= 0 ? kind_name(pin_kind) : "none",
                     pin_shared, kind_name(kind), answers_text(s)));
 
@@ -507,7 +640,14 @@ class iocu_ref_model;
       t.supplied = s.supplied[pull_core];
       due = pulls_due[pull_core];
       due.items.push_back(t);
+      if (t.cmd == CMD_WB || t.cmd == CMD_DMA_WR)
+        pulled_writes.push_back(t);
     end
+
+    // only a MEMORY response reads memory, and every read takes a return row
+    t.mem_rd_expected = t.may_read && kind == KIND_MEMORY;
+    if (t.may_read)
+      row_holders.push_back(t);
 
     if (t.dma == null && (t.cmd == CMD_DMA_RD || t.cmd == CMD_DMA_WR))
       return;
@@ -567,6 +707,8 @@ class iocu_ref_model;
     pulls++;
     t.pull_pending = 0;
     t.pull_cycle = now;
+    if (t.cmd == CMD_RD || t.cmd == CMD_RDX || t.cmd == CMD_DMA_RD)
+      t.row_start = now;
     t.supplied = cores[core].on_pull(now, tag);
     if (t.cmd == CMD_DMA_RD && t.dma != null)
       t.dma.rdata = t.supplied;
@@ -589,20 +731,24 @@ class iocu_ref_model;
       if (tag != fill_txn.tag || core != fill_txn.source)
         fail($sformatf("fill beat %0d names core %0d tag %0d inside the fill of %s", fill_beat, core, tag, fill_txn.describe()));
     end else begin
-      iocu_txn t;
-      bit usable;
+      iocu_txn t = null;
+      int named = 0;
       if (!valid)
         return;
-      t = txns[tag];
-      usable = 0;
-      if (open_txn(t))
-        usable = t.committed && t.fill_pending && (t.cmd == CMD_RD || t.cmd == CMD_RDX);
-      if (!usable) begin
-        fail($sformatf("fill to core %0d tag %0d with no committed RD or RDX waiting for its fill", core, tag));
+      // the fill names one committed read of that core by its tag
+      foreach (open_txns[i])
+        if (open_txns[i].source == core && open_txns[i].tag == tag && open_txns[i].fill_pending &&
+            open_txns[i].committed) begin
+          if (t == null)
+            t = open_txns[i];
+          named++;
+        end
+      if (t == null) begin
+        fail($sformatf("fill to core %0d tag %0d with no committed RD or RDX of that core waiting for its fill", core, tag));
         return;
       end
-      if (core != t.source)
-        fail($sformatf("fill of %s goes to core %0d", t.describe(), core));
+      if (named > 1)
+        fail($sformatf("fill to core %0d tag %0d names %0d reads of that core", core, tag, named));
       if (now <= t.response_cycle)
         fail($sformatf("fill of %s starts in cycle %0d, not after its combined response in cycle %0d", t.describe(), now, t.response_cycle));
       fill_txn = t;
@@ -625,94 +771,109 @@ class iocu_ref_model;
       iocu_txn t = fill_txn;
       fill_txn = null;
       t.fill_pending = 0;
+      t.row_end = now;
       complete(t, now);
-      cores[t.source].install(now, t.tag, fill_received);
+      cores[t.source].install(now, t.request, fill_received);
     end
   endfunction
 
   // ------------------------------------------------------------------
   // memory port
 
+  // the open transaction on a line that may take a memory access now
+  function iocu_txn access_candidate(laddr_t line, bit write);
+    foreach (open_txns[i]) begin
+      iocu_txn t = open_txns[i];
+      if (t.line != line)
+        continue;
+      if (!write && t.may_read && !t.mem_rd_issued)
+        return t;
+      if (write && t.mem_wr_expected && !t.mem_wr_issued)
+        return t;
+    end
+    return null;
+  endfunction
+
+  // an access belongs to its transaction from the first cycle of its address
+  function void take_id(int now, int id, iocu_txn t, laddr_t line);
+    if (line_access.exists(line))
+      fail($sformatf("memory access to line %h under ID %0d while another access to that line is outstanding", line, id));
+    line_access[line] = 1;
+    id_holder[id] = t;
+    t.mem_id = id;
+    t.mem_offered = now;
+  endfunction
+
   function void mem_ar(int now, int id, laddr_t line);
-    iocu_txn t = id < TRACKER_DEPTH ? txns[id] : null;
+    iocu_txn t;
     trace($sformatf("memory AR id %0d line %h", id, line));
     last_progress = now;
     if (id >= tracker_depth) begin
       fail($sformatf("memory read with ID %0d, beyond the tracker depth", id));
       return;
     end
-    if (mem_rd_out[id] || mem_wr_out[id])
+    if (id_holder[id] != null)
       fail($sformatf("memory read with ID %0d while an access under that ID is outstanding", id));
-    mem_rd_out[id] = 1;
-    if (!open_txn(t)) begin
-      early_read_cycle[id] = now;
-      early_read_line[id] = line;
-    end else if (t.awaiting_snoop && t.expect_rdx && !t.mem_rd_issued) begin
-      // the read of an upgrade that became RDX may leave just before its RDX snoop
-      t.mem_rd_expected = 1;
-      t.mem_rd_issued = 1;
-    end else if (t.mem_rd_expected && !t.mem_rd_issued) begin
-      if (t.line != line)
-        fail($sformatf("memory read of line %h under ID %0d, but the transaction is %s", line, id, t.describe()));
-      t.mem_rd_issued = 1;
-    end else
-      fail($sformatf("memory read of line %h under ID %0d, but %s needs no memory read now (already read %0b)",
-                     line, id, t.describe(), t.mem_rd_issued));
+    t = access_candidate(line, 0);
+    if (t == null) begin
+      fail($sformatf("memory read of line %h under ID %0d, but no transaction on that line needs a read", line, id));
+      return;
+    end
+    if (!t.committed || t.kind != KIND_MEMORY)
+      fail($sformatf("memory read of line %h under ID %0d for %s, whose combined response is %s; only MEMORY reads memory",
+                     line, id, t.describe(), t.committed ? kind_name(t.kind) : "not out yet"));
+    t.mem_rd_issued = 1;
+    t.mem_rd_expected = 1;
+    t.row_start = now;
+    take_id(now, id, t, line);
   endfunction
 
   function void mem_r_beat(int now, int id, int k, bit last, bit [1:0] resp, beat_t data);
-    iocu_txn t = txns[id];
+    iocu_txn t = id_holder[id];
     trace($sformatf("memory R id %0d beat %0d resp %0d data %h", id, k, resp, data));
     last_progress = now;
-    if (t == null) begin
-      if (last)
-        mem_rd_out[id] = 0;
+    if (t == null)
       return;
-    end
     if (k < 4)
       t.mem_beat_cycle[k] = now;
     if (resp > t.mem_rd_code)
       t.mem_rd_code = resp;
     if (last) begin
-      mem_rd_out[id] = 0;
       t.mem_rd_done = 1;
+      id_holder[id] = null;
+      line_access.delete(t.line);
     end
   endfunction
 
   function void mem_aw(int now, int id, laddr_t line);
-    iocu_txn t = id < TRACKER_DEPTH ? txns[id] : null;
+    iocu_txn t;
     trace($sformatf("memory AW id %0d line %h", id, line));
     last_progress = now;
     if (id >= tracker_depth) begin
       fail($sformatf("memory write with ID %0d, beyond the tracker depth", id));
       return;
     end
-    if (mem_rd_out[id] || mem_wr_out[id])
+    if (id_holder[id] != null)
       fail($sformatf("memory write with ID %0d while an access under that ID is outstanding", id));
-    mem_wr_out[id] = 1;
+    t = access_candidate(line, 1);
     if (t == null) begin
-      fail($sformatf("memory write of line %h under ID %0d with no transaction", line, id));
+      fail($sformatf("memory write of line %h under ID %0d with no committed write waiting for it", line, id));
       return;
     end
-    if (t.released || !t.committed || !t.mem_wr_expected || t.mem_wr_issued) begin
-      fail($sformatf("memory write of line %h under ID %0d with no committed write waiting for it (%s, committed %0b, released %0b)",
-                     line, id, t.describe(), t.committed, t.released));
-      return;
-    end
-    if (t.line != line)
-      fail($sformatf("memory write of line %h under ID %0d, but the transaction is %s", line, id, t.describe()));
-    if (now < t.response_cycle)
-      fail($sformatf("memory write of %s before its combined response", t.describe()));
+    if (t.kind == KIND_INTERVENTION && (t.pull_pending || t.pull_cycle >= now))
+      fail($sformatf("memory write of %s before its pull", t.describe()));
     t.mem_wr_issued = 1;
+    take_id(now, id, t, line);
   endfunction
 
-  function void mem_w_line(int now, int id, laddr_t line, line_t data, mask_t strobes);
-    iocu_txn t = id < TRACKER_DEPTH ? txns[id] : null;
+  function void mem_w_line(int now, int id, laddr_t line, line_t data, mask_t strobes, int last_beat);
+    iocu_txn t = id < MAX_DEPTH ? id_holder[id] : null;
     if (t == null)
       return;
     if (!t.mem_wr_issued || t.mem_wr_data_seen)
       return;
     t.mem_wr_data_seen = 1;
+    t.w_last_cycle = last_beat;
     if (strobes != t.mem_wr_mask)
       fail($sformatf("memory write of %s (%s) has strobes %h, expected %h", t.describe(), kind_name(t.kind), strobes, t.mem_wr_mask));
     if (!masked_equal(data, t.mem_wr_data, strobes))
@@ -721,14 +882,13 @@ class iocu_ref_model;
   endfunction
 
   function void mem_b(int now, int id, bit [1:0] resp);
-    iocu_txn t = txns[id];
+    iocu_txn t = id_holder[id];
     trace($sformatf("memory B id %0d resp %0d", id, resp));
     last_progress = now;
-    mem_wr_out[id] = 0;
     if (t == null)
       return;
-    if (!t.mem_wr_issued)
-      return;
+    id_holder[id] = null;
+    line_access.delete(t.line);
     if (!t.mem_wr_data_seen)
       fail($sformatf("memory write response for %s before its data", t.describe()));
     t.mem_wr_done = 1;
@@ -794,6 +954,7 @@ class iocu_ref_model;
       bit [37:0] key = {4'(port), b.lines[i].line};
       iocu_line_queue waiting;
       b.lines[i].addressed = 1;
+      b.lines[i].handed_in = now;
       if (!waiting_reads.exists(key))
         waiting_reads[key] = new();
       waiting = waiting_reads[key];
@@ -812,6 +973,8 @@ class iocu_ref_model;
       bit [37:0] key = {4'(port), b.lines[i].line};
       iocu_line_queue waiting;
       b.lines[i].addressed = 1;
+      if (b.lines[i].w_left == 0)
+        b.lines[i].handed_in = now;
       if (!waiting_writes.exists(key))
         waiting_writes[key] = new();
       waiting = waiting_writes[key];
@@ -827,8 +990,12 @@ class iocu_ref_model;
         fail($sformatf("port %0d took %0d W beats of the burst at %h ahead of its AW; at most two are taken",
                        port, b.w_before_aw, b.addr));
     end
-    if (b.supported && !b.in_window)
-      b.lines[b.beat_line[beat]].w_left--;
+    if (b.supported && !b.in_window) begin
+      iocu_dma_line current = b.lines[b.beat_line[beat]];
+      current.w_left--;
+      if (current.w_left == 0 && b.addressed)
+        current.handed_in = now;
+    end
   endfunction
 
   function bit [1:0] window_code(int port, iocu_dma_burst b);
@@ -1034,12 +1201,11 @@ class iocu_ref_model;
   endfunction
 
   function void final_check();
-    for (int t = 0; t < TRACKER_DEPTH; t++)
-      if (open_txn(txns[t]))
-        fail($sformatf("at the end %s is still open (committed %0b %s, complete %0b, fill %0b, pull %0b, memory read %0b/%0b/%0b, memory write %0b/%0b/%0b)",
-                       txns[t].describe(), txns[t].committed, kind_name(txns[t].kind), txns[t].complete,
-                       txns[t].fill_pending, txns[t].pull_pending, txns[t].mem_rd_expected, txns[t].mem_rd_issued,
-                       txns[t].mem_rd_done, txns[t].mem_wr_expected, txns[t].mem_wr_issued, txns[t].mem_wr_done));
+    foreach (open_txns[i])
+      fail($sformatf("at the end %s is still open (committed %0b %s, complete %0b, fill %0b, pull %0b, memory read %0b/%0b/%0b, memory write %0b/%0b/%0b)",
+                     open_txns[i].describe(), open_txns[i].committed, kind_name(open_txns[i].kind), open_txns[i].complete,
+                     open_txns[i].fill_pending, open_txns[i].pull_pending, open_txns[i].mem_rd_expected, open_txns[i].mem_rd_issued,
+                     open_txns[i].mem_rd_done, open_txns[i].mem_wr_expected, open_txns[i].mem_wr_issued, open_txns[i].mem_wr_done));
     if (pipeline.size() != 0)
       fail($sformatf("at the end %0d snoops still wait for their combined response", pipeline.size()));
     for (int p = 0; p < PORTS; p++) begin

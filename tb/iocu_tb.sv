@@ -1042,17 +1042,29 @@ module iocu_tb;
     real per_line;
     longint entries_sum = 0;
     longint memory_sum = 0;
+    longint tags_sum = 0;
+    longint rows_sum = 0;
+    int rows_most = 0;
     int snoops_start;
     int hot_lines = 8;
     int private_lines = 40;
     int dma_hot = 10;
     int outstanding = 8;
+    int cycles_run;
+    int dma_read_start[PORTS];
+    int dma_write_start[PORTS];
+    int dma_reads = 0;
+    int dma_writes = 0;
     case_start(workload ? "throughput_workload" : "throughput_at_limit");
     void'($value$plusargs("hot_lines=%d", hot_lines));
     void'($value$plusargs("dma_hot=%d", dma_hot));
     void'($value$plusargs("outstanding=%d", outstanding));
     void'($value$plusargs("private_lines=%d", private_lines));
     memory.round_trip = round_trip;
+
+    // Each memory ID carries a line every round_trip + 1 cycles at best, so a
+    // window of whole periods counts every ID the same number of times.
+    window = (window + round_trip) / (round_trip + 1) * (round_trip + 1);
     traffic(1, hot_lines, dma_hot, 0, private_lines);
     for (int p = 0; p < PORTS; p++) begin
       ports[p].max_outstanding = outstanding;
@@ -1062,18 +1074,50 @@ module iocu_tb;
     lines_start = memory.lines_done;
     cycle_start = cycle;
     snoops_start = score.snoops_total;
+    memory.clear_counts();
+    for (int p = 0; p < PORTS; p++) begin
+      dma_read_start[p] = ports[p].beats_read;
+      dma_write_start[p] = ports[p].beats_written;
+    end
     for (int i = 0; i < window; i++) begin
       @(negedge core_clk);
       entries_sum += score.entries_in_use();
       memory_sum += memory.busy_ids();
+      tags_sum += score.tags_in_use(cycle - 1);
+      rows_sum += score.rows_in_use(cycle - 1);
+      if (score.rows_in_use(cycle - 1) > rows_most)
+        rows_most = score.rows_in_use(cycle - 1);
     end
     lines = memory.lines_done - lines_start;
-    $display("RUN average entries in use %0.1f, memory accesses outstanding %0.1f, snoops %0d",
+    cycles_run = cycle - cycle_start;
+    $display("RUN average tracker entries in use %0.1f, memory accesses outstanding %0.1f, snoops %0d",
              real'(entries_sum) / window, real'(memory_sum) / window, score.snoops_total - snoops_start);
+    $display("RUN average snoop tags held %0.1f, lines between their read or pull and their last beat out %0.1f (at most %0d)",
+             real'(tags_sum) / window, real'(rows_sum) / window, rows_most);
+    $display("RUN memory IDs reused in the cycle after their last beat or response: %0d of %0d accesses",
+             memory.reused_at_once, memory.accesses);
     $display("RUN snoops per source:%s", snoop_shares());
-    per_line = lines == 0 ? 1.0e9 : real'(cycle - cycle_start) / real'(lines);
+
+    // every grant is broadcast as one snoop, so snoops count the grants
+    for (int p = 0; p < PORTS; p++) begin
+      dma_reads += ports[p].beats_read - dma_read_start[p];
+      dma_writes += ports[p].beats_written - dma_write_start[p];
+    end
+    $display("RUN activity per cycle: grants %0.3f, DMA beats %0.3f (R %0.3f, W %0.3f), memory beats %0.3f (R %0.3f, W %0.3f)",
+             real'(score.snoops_total - snoops_start) / cycles_run,
+             real'(dma_reads + dma_writes) / cycles_run, real'(dma_reads) / cycles_run, real'(dma_writes) / cycles_run,
+             real'(memory.r_beats + memory.w_beats) / cycles_run, real'(memory.r_beats) / cycles_run,
+             real'(memory.w_beats) / cycles_run);
+
+    // the memory model holds the round trip exactly, unless write data comes late
+    $display("RUN memory round trip from the address handshake: reads %0d to %0d, writes %0d to %0d cycles",
+             memory.read_trip_low, memory.read_trip_high, memory.write_trip_low, memory.write_trip_high);
+    if (memory.read_trip_low != round_trip || memory.read_trip_high != round_trip || memory.write_trip_low != round_trip)
+      fail($sformatf("the memory model did not hold the round trip of %0d cycles", round_trip));
+
+    per_line = lines == 0 ? 1.0e9 : real'(cycles_run) / real'(lines);
     $display("RUN memory round trip %0d cycles: %0d lines (%0d reads, %0d writes in total) in %0d cycles",
-             round_trip, lines, memory.reads_done, memory.writes_done, cycle - cycle_start);
+             round_trip, lines, memory.reads_done, memory.writes_done, cycles_run);
     $display("FIGURE %s %0.3f", figure, per_line);
     if (per_line > 4.0)
       note($sformatf("%s is %0.3f, over the 4.0 cycles per line of the requirement", figure, per_line));
@@ -1479,6 +1523,33 @@ module iocu_tb;
     wait_idle(3000, "unsupported reads");
     case_end();
 
+    // the zero beats of an error burst keep their count while RREADY stalls them
+    case_start("unsupported_reads_rready_throttled");
+    for (int p = 0; p < PORTS; p++) begin
+      ports[p].rready_percent = 40;
+      void'(ports[p].read(40'hA3_6000_0000 + 40'(p) * 40'h1000, 13, -1, 4, 0));
+      void'(ports[p].read(40'hA3_6000_0808 + 40'(p) * 40'h1000, 6, -1, 4, 2));
+    end
+    wait_idle(3000, "unsupported reads with RREADY throttled");
+    for (int p = 0; p < PORTS; p++)
+      ports[p].rready_percent = 100;
+    case_end();
+
+    // write responses pile up in each port while BREADY is low
+    case_start("write_responses_with_bready_low");
+    for (int p = 0; p < PORTS; p++) begin
+      ports[p].bready_percent = 0;
+      for (int i = 0; i < 4; i++) begin
+        b = ports[p].write(40'hA3_7000_0000 + 40'(p) * 40'h1000 + 40'(i) * 40'h80, i % 2 == 0 ? 3 : 7, -1, 4, 1, 1);
+        ports[p].send_write(b);
+      end
+    end
+    cycles(300);
+    for (int p = 0; p < PORTS; p++)
+      ports[p].bready_percent = 100;
+    wait_idle(2000, "write responses with BREADY low");
+    case_end();
+
     case_start("unsupported_writes_slverr");
     b = ports[2].write(40'h70_0001_0000, 3, 1, 4, 0);
     ports[2].send_write(b);
@@ -1614,7 +1685,7 @@ module iocu_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // review findings DR-1, DR-2, DR-3, DR-6, DR-10 and cases (a), (b)
+  // review findings DR-1, DR-2, DR-3, DR-6, DR-10, cases (a), (b) and the R3 series
 
   task automatic send_at(int core, laddr_t line, int cmd, int at);
     cores[core].hold_requests_until = at;
@@ -1830,10 +1901,617 @@ module iocu_tb;
         note("case (b): no RDX fill waited behind another fill in these trials");
     end
     case_end();
+
+    run_r3_cases();
   endtask
 
   // ------------------------------------------------------------------
-  // DR-4, DR-8 and cases (c), (e)
+  // review cases of the three-table design, R3 series
+
+  task automatic run_r3_cases();
+    laddr_t line;
+    iocu_dma_burst b;
+    iocu_dma_burst writes[$];
+    iocu_core_request request;
+    iocu_core_request requests[$];
+    int failed;
+
+    // R3-1: with W held back, pulled write lines fill the IOCU's room for them,
+    // and a further pulled write gets RETRY, which counts only in k
+    case_start("r3_1_intervention_buffer_full");
+    memory.round_trip = 24;
+    for (int variant = 0; variant < 3; variant++) begin
+      int room_before = score.room_retries;
+      int held = 0;
+
+      // the last variant keeps the line waiting for room through more than 64 retries
+      config_write(REG_RETRY_CTRL, variant == 2 ? 32'h0000_0401 : 32'h0000_4001);
+      failed = score.failed_responses;
+      memory.wready_hold_until = cycle + 100000;
+      for (int i = 0; i < 18; i++) begin
+        line = 34'h0034_0000 + laddr_t'(variant * 64 + i);
+        cores[i % 8 == 2 ? 7 : i % 8].preload(line, ST_M, cores[0].rng.line());
+        b = ports[i % PORTS].write({line, 6'h0}, 3, -1, 4, 1, 1);
+        ports[i % PORTS].send_write(b);
+        writes.push_back(b);
+      end
+      for (int i = 0; i < 400 && held < 16; i++) begin
+        @(negedge core_clk);
+        held = score.pulled_lines_held(cycle);
+      end
+      if (held < 16)
+        fail($sformatf("r3_1: only %0d pulled write lines held with W stopped", held));
+
+      // one more pulled write, a DMA_WR, or a WB of a line its writer evicts
+      line = 34'h0034_0100 + laddr_t'(variant);
+      if (variant != 1) begin
+        cores[2].preload(line, ST_M, cores[2].rng.line());
+        b = ports[1].write({line, 6'h0}, 3, -1, 4, 1, 1);
+        ports[1].send_write(b);
+        writes.push_back(b);
+      end else begin
+        cores[3].preload(line, ST_M, cores[3].rng.line());
+        cores[3].evict(line);
+      end
+      cycles(variant == 2 ? 1200 : 200);
+      if (variant == 2 && score.room_retries - room_before <= 64)
+        fail($sformatf("r3_1: only %0d RETRY responses for want of room in 1,200 cycles with BACKOFF_CAP 4",
+                       score.room_retries - room_before));
+      if (score.room_retries == room_before)
+        fail($sformatf("r3_1 variant %0d: no RETRY for want of room while %0d pulled write lines were held",
+                       variant, score.pulled_lines_held(cycle)));
+      if (score.failed_responses != failed)
+        fail("r3_1: a RETRY for want of room counted toward RETRY_LIMIT");
+      $display("RUN r3_1 variant %0d: %0d RETRY responses for want of room while W was held", variant,
+               score.room_retries - room_before);
+      memory.wready_hold_until = 0;
+      wait_idle(3000, "r3_1 drain");
+      foreach (writes[i])
+        if (!writes[i].done || writes[i].result != AXI_OKAY)
+          fail($sformatf("r3_1: the write at %h ended %0b with code %0d", writes[i].addr, writes[i].done, writes[i].result));
+      writes.delete();
+      if (variant != 1 && cores[2].state_of(line) != ST_I)
+        fail("r3_1: core 2 kept its copy after the DMA write");
+      if (variant == 1 && cores[3].wb_buffer.exists(line))
+        fail("r3_1: the writeback never completed");
+    end
+    config_read(REG_RETRY_COUNT);
+    config_read(REG_FAIL_COUNT);
+    config_write(REG_RETRY_CTRL, 32'h0000_4008);
+    case_end();
+
+    // R3-2: a pulled read while memory keeps the R channel busy
+    case_start("r3_2_pull_while_r_channel_busy");
+    memory.round_trip = 60;
+    traffic(1, 0, 0, 0);
+    for (int c = 0; c < CORES; c++)
+      cores[c].random_on = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      ports[p].read_percent = 100;
+      ports[p].max_lines = 4;
+    end
+    for (int c = 0; c < CORES; c++)
+      if (c != 1 && c != 4)
+        for (int i = 0; i < 24; i++)
+          void'(cores[c].queue_request(34'h0035_0000 + laddr_t'(c * 256 + i), CMD_RD));
+    cycles(300);
+    memory.clear_counts();
+    for (int trial = 0; trial < 4; trial++) begin
+      line = 34'h0035_1000 + laddr_t'(trial);
+      cores[4].preload(line, ST_M, cores[4].rng.line());
+      if (trial % 2 == 0) begin
+        request = cores[1].queue_request(line, CMD_RD);
+        requests.push_back(request);
+      end else begin
+        ports[2].random_on = 0;
+        b = ports[2].read({line, 6'h0}, 3);
+        writes.push_back(b);
+      end
+      cycles(150);
+      ports[2].random_on = 1;
+    end
+    $display("RUN r3_2: the R channel carried a beat in %0d of 600 cycles", memory.r_beats);
+    stop_traffic();
+    wait_idle(4000, "r3_2 first part");
+    foreach (requests[i])
+      check_pull_bound(requests[i].txn, memory.round_trip, "r3_2 core read");
+    foreach (writes[i])
+      if (writes[i].lines.size() != 0)
+        check_pull_bound(writes[i].lines[0].txn, memory.round_trip, "r3_2 DMA read");
+    requests.delete();
+    writes.delete();
+
+    // rows held by slow DMA masters and core reads, then one more pulled read
+    memory.round_trip = 100;
+    begin
+      int release_cycle = cycle + 300;
+      for (int p = 0; p < PORTS; p++) begin
+        ports[p].rready_hold_until = release_cycle;
+        void'(ports[p].read(40'h5E_0000_0000 + 40'(p) * 40'h1000, 11));
+      end
+      for (int c = 0; c < CORES; c++)
+        if (c != 1 && c != 4)
+          for (int i = 0; i < 10; i++)
+            void'(cores[c].queue_request(34'h0035_4000 + laddr_t'(c * 256 + i), CMD_RD));
+      cycles(170);
+      $display("RUN r3_2: %0d lines in the block between their read and their last beat out when the pulled read is sent",
+               score.rows_in_use(cycle - 1));
+      line = 34'h0035_2000;
+      cores[4].preload(line, ST_M, cores[4].rng.line());
+      request = cores[1].queue_request(line, CMD_RD);
+      wait_idle(4000, "r3_2 rows held");
+      if (request.txn == null || request.txn.pull_cycle < 0)
+        fail("r3_2: the pulled read behind held rows was never pulled");
+      else begin
+        int from = request.txn.response_cycle > release_cycle ? request.txn.response_cycle : release_cycle;
+        $display("RUN r3_2: with the rows held, the pull came %0d cycles after the combined response (RREADY released %0d cycles after it)",
+                 request.txn.pull_cycle - request.txn.response_cycle, release_cycle - request.txn.response_cycle);
+        if (request.txn.pull_cycle > from + memory.round_trip + 12)
+          fail($sformatf("r3_2: the pull came in cycle %0d, later than %0d cycles after the rows could free (cycle %0d)",
+                         request.txn.pull_cycle, memory.round_trip + 12, from));
+      end
+    end
+    memory.round_trip = 24;
+    case_end();
+
+    // R3-3: failed core reads leave no fill owed, so the core keeps its slots
+    case_start("r3_3_failed_reads_keep_no_fill_reservation");
+    config_write(REG_RETRY_CTRL, 32'h0000_4000);
+    failed = cores[3].failed;
+    begin
+      int tags_seen[int];
+      int tags_again = 0;
+      for (int i = 0; i < 20; i++) begin
+        line = 34'h0036_0000 + laddr_t'(i);
+        cores[6].plan_retry(line, -1);
+        request = cores[3].queue_request(line, CMD_RD);
+        requests.push_back(request);
+      end
+      wait_idle(3000, "r3_3 failing reads");
+      foreach (requests[i]) begin
+        if (tags_seen.exists(requests[i].tag))
+          tags_again++;
+        tags_seen[requests[i].tag] = 1;
+        cores[6].clear_retry(requests[i].line);
+      end
+      request = cores[3].queue_request(34'h0036_0100, CMD_RD);
+      wait_idle(1000, "r3_3 last read");
+      if (cores[3].failed != failed + 20)
+        fail($sformatf("r3_3: %0d of 20 reads ended FAILED", cores[3].failed - failed));
+      if (request.done_cycle < 0 || cores[3].state_of(34'h0036_0100) == ST_I)
+        fail("r3_3: core 3's read after its failed reads did not complete");
+      $display("RUN r3_3: the 20 failed reads used %0d tags, %0d of them again", tags_seen.size(), tags_again);
+      requests.delete();
+    end
+    config_write(REG_RETRY_CTRL, 32'h0000_4008);
+    case_end();
+
+    // R3-5: a retried read's backoff ends while woken reads wait for their snoops
+    case_start("r3_5_woken_reads_and_the_retry_bound");
+    memory.round_trip = 24;
+    begin
+      int start;
+      int finish;
+      iocu_core_request leader;
+      int gaps = score.retry_gap_k.size();
+      start = cycle + 3;
+      line = race_line();
+      leader = send_request(0, line, CMD_RDX, start);
+      wait_idle(800, "r3_5 calibration");
+      release_holds();
+      finish = leader.done_cycle - leader.sent;
+      for (int offset = -28; offset <= 4; offset += 4) begin
+        laddr_t other = race_line();
+        start = cycle + 3;
+        line = race_line();
+        leader = send_request(0, line, CMD_RDX, start);
+        for (int c = 1; c < CORES; c++)
+          void'(send_request(c, line, CMD_RD, start + 1));
+        cores[5].plan_retry(other, 2);
+        cores[2].hold_requests_until = start + finish + offset;
+        void'(cores[2].queue_request(other, CMD_RD));
+        wait_idle(1500, "r3_5");
+        release_holds();
+        cores[5].clear_retry(other);
+      end
+      print_gaps(gaps);
+    end
+    case_end();
+
+    // R3-8: mem_arvalid and mem_awvalid never rise together (checked in every run)
+    case_start("r3_8_one_access_start_per_cycle");
+    memory.round_trip = 50;
+    traffic(1, 16, 30, 0);
+    memory.clear_counts();
+    cycles(800);
+    stop_traffic();
+    wait_idle(4000, "r3_8");
+    $display("RUN r3_8: %0d accesses started, %0d of them on an ID freed in the cycle before", memory.accesses,
+             memory.reused_at_once);
+    memory.round_trip = 24;
+    case_end();
+  endtask
+
+  // a pulled read is pulled within a round trip and a few cycles of its response
+  function automatic void check_pull_bound(iocu_txn t, int round_trip, string what);
+    if (t == null) begin
+      fail($sformatf("%s: never snooped", what));
+      return;
+    end
+    if (t.kind != KIND_INTERVENTION) begin
+      fail($sformatf("%s: %s got %s, not INTERVENTION", what, t.describe(), kind_name(t.kind)));
+      return;
+    end
+    $display("RUN %s: pull %0d cycles after the combined response", what, t.pull_cycle - t.response_cycle);
+    if (t.pull_cycle < 0 || t.pull_cycle > t.response_cycle + round_trip + 12)
+      fail($sformatf("%s: %s pulled in cycle %0d, combined response in cycle %0d; at most R + 12 = %0d cycles allowed",
+                     what, t.describe(), t.pull_cycle, t.response_cycle, round_trip + 12));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // pipeline model counterexamples m4 to m10
+
+  // events of one transaction at the pins
+  localparam int EV_RESPONSE = 0;
+  localparam int EV_PULL_DONE = 1;
+  localparam int EV_MEMORY_ISSUE = 2;
+  localparam int EV_LAST_BEAT = 3;
+  localparam int EV_COMPLETE = 4;
+
+  // how the first transaction of a race is set up
+  localparam int FIRST_UPGRADE = 0;
+  localparam int FIRST_WRITEBACK_MISS = 1;
+  localparam int FIRST_DMA_READ = 2;
+  localparam int FIRST_READ_PULLED = 3;
+  localparam int FIRST_READ_MEMORY = 4;
+
+  int race_lines = 0;
+
+  function automatic laddr_t race_line();
+    race_lines++;
+    return 34'h0031_0000 + laddr_t'(race_lines * 7);
+  endfunction
+
+  function automatic int event_cycle(iocu_txn t, int which);
+    if (t == null)
+      return NEVER;
+    case (which)
+      EV_RESPONSE: return t.committed ? t.response_cycle : NEVER;
+      EV_PULL_DONE: return t.pull_cycle >= 0 ? t.pull_cycle + PULL_LATENCY + 3 : NEVER;
+      EV_MEMORY_ISSUE: return t.mem_offered >= 0 ? t.mem_offered : NEVER;
+      EV_LAST_BEAT: return t.mem_beat_cycle[3] >= 0 ? t.mem_beat_cycle[3] : NEVER;
+      default: return t.complete ? t.complete_cycle : NEVER;
+    endcase
+  endfunction
+
+  function automatic iocu_core_request send_request(int core, laddr_t line, int cmd, int at);
+    cores[core].hold_requests_until = at;
+    return cores[core].queue_request(line, cmd);
+  endfunction
+
+  function automatic void release_holds();
+    for (int c = 0; c < CORES; c++)
+      cores[c].hold_requests_until = 0;
+    for (int p = 0; p < PORTS; p++)
+      ports[p].earliest_valid = 0;
+  endfunction
+
+  // The second request must be snooped once, after the first has completed.
+  function automatic void check_race_order(iocu_txn first, iocu_core_request second, string what);
+    if (first == null || second.txn == null) begin
+      fail($sformatf("%s: a request of the race was never snooped", what));
+      return;
+    end
+    if (!first.complete)
+      fail($sformatf("%s: %s never completed", what, first.describe()));
+    else if (second.snoop_cycle <= first.complete_cycle)
+      fail($sformatf("%s: %s snooped in cycle %0d, but %s completed only in cycle %0d", what, second.txn.describe(),
+                     second.snoop_cycle, first.describe(), first.complete_cycle));
+    if (second.txn.retries == 0 && second.txn.snoops != 1)
+      fail($sformatf("%s: %s was snooped %0d times without a RETRY", what, second.txn.describe(), second.txn.snoops));
+  endfunction
+
+  // One race on a fresh line: the first transaction starts at start and the
+  // second core sends its request delay cycles later.
+  task automatic run_race(int setup, int second_core, int second_cmd, int delay,
+                          output iocu_txn first, output iocu_core_request second, output int start);
+    laddr_t line = race_line();
+    iocu_core_request leader = null;
+    iocu_dma_burst b = null;
+    start = cycle + 3;
+    case (setup)
+      FIRST_UPGRADE: begin
+        cores[0].preload(line, ST_S, score.golden_of(line));
+        leader = send_request(0, line, CMD_UPG, start);
+      end
+      FIRST_WRITEBACK_MISS: begin
+        // core 2's RDX takes the line from the writeback buffer, so the writeback ends DONE
+        cores[0].preload(line, ST_M, cores[0].rng.line());
+        cores[0].evict(line);
+        leader = cores[0].directed[cores[0].directed.size() - 1];
+        cores[0].hold_requests_until = start + 1;
+        void'(send_request(2, line, CMD_RDX, start));
+      end
+      FIRST_DMA_READ: begin
+        ports[0].earliest_valid = start;
+        b = ports[0].read({line, 6'h0}, 3);
+      end
+      FIRST_READ_PULLED: begin
+        cores[5].preload(line, ST_M, cores[5].rng.line());
+        leader = send_request(0, line, CMD_RD, start);
+      end
+      default:
+        leader = send_request(0, line, CMD_RD, start);
+    endcase
+    second = send_request(second_core, line, second_cmd, start + (delay > 1 ? delay : 1));
+    wait_idle(1500, $sformatf("race on line %h", line));
+    release_holds();
+    first = null;
+    if (leader != null)
+      first = leader.txn;
+    else if (b.lines.size() != 0)
+      first = b.lines[0].txn;
+  endtask
+
+  // Sweeps the grant of the second request over offsets low to high from one
+  // event of the first transaction. A calibration race finds the event and the
+  // grant latency, and each offset is tried again until it is hit.
+  task automatic race_sweep(string what, int setup, int second_core, int second_cmd, int which, int low, int high);
+    iocu_txn first;
+    iocu_core_request second;
+    int start;
+    int event_offset;
+    int grant_latency;
+    int missed = 0;
+    string reached = "";
+    run_race(setup, second_core, second_cmd, 200, first, second, start);
+    check_race_order(first, second, what);
+    if (event_cycle(first, which) == NEVER || second.granted < 0) begin
+      fail($sformatf("%s: the calibration race did not show its event", what));
+      return;
+    end
+    event_offset = event_cycle(first, which) - start;
+    grant_latency = second.granted - second.sent;
+    for (int target = low; target <= high; target++) begin
+      int delay = event_offset + target - grant_latency;
+      bit hit = 0;
+      for (int attempt = 0; attempt < 3 && !hit; attempt++) begin
+        int achieved;
+        run_race(setup, second_core, second_cmd, delay, first, second, start);
+        check_race_order(first, second, $sformatf("%s, grant at %0d", what, target));
+        if (event_cycle(first, which) == NEVER || second.granted < 0)
+          break;
+        achieved = second.granted - event_cycle(first, which);
+        reached = {reached, $sformatf(" %0d", achieved)};
+        hit = achieved == target;
+        delay += target - achieved;
+      end
+      if (!hit)
+        missed++;
+    end
+    $display("RUN %s: second grant at offsets%s", what, reached);
+    if (missed != 0)
+      note($sformatf("%s: %0d of the offsets %0d to %0d were not reached", what, missed, low, high));
+  endtask
+
+  task automatic run_model_cases();
+    laddr_t line;
+    iocu_core_request requests[$];
+    iocu_dma_burst b;
+
+    // m4: the predecessor completes in the cycle in which the request is allocated
+    case_start("m4_completion_in_allocation_cycle");
+    memory.round_trip = 24;
+    race_sweep("m4 after DONE of an upgrade", FIRST_UPGRADE, 1, CMD_RD, EV_COMPLETE, -8, 2);
+    race_sweep("m4 after DONE of a writeback", FIRST_WRITEBACK_MISS, 1, CMD_RD, EV_COMPLETE, -8, 2);
+    race_sweep("m4 after the last memory beat of a DMA read", FIRST_DMA_READ, 1, CMD_RD, EV_COMPLETE, -8, 2);
+    case_end();
+
+    // m5: the predecessor moves between tables while the request is matched
+    case_start("m5_predecessor_moves_between_tables");
+    race_sweep("m5 around the pull of a read (slot to row)", FIRST_READ_PULLED, 1, CMD_RD, EV_PULL_DONE, -8, 4);
+    race_sweep("m5 around the memory read (slot to entry)", FIRST_READ_MEMORY, 1, CMD_RD, EV_MEMORY_ISSUE, -6, 5);
+    race_sweep("m5 around the last memory beat (entry to row)", FIRST_READ_MEMORY, 1, CMD_RD, EV_LAST_BEAT, -6, 5);
+    case_end();
+
+    // m6: a core read waits for its fill behind the fills of other cores
+    case_start("m6_core_read_waits_for_its_fill");
+    for (int pulled = 1; pulled >= 0; pulled--) begin
+      string waits = "";
+      int matched_between = 0;
+      for (int lag = 0; lag <= 12; lag += 4)
+        for (int shift = -12; shift <= 4; shift += 4) begin
+          int extra_wait;
+          bit between;
+          fill_queue_trial(pulled, lag, shift, (lag / 4 + shift / 4 + 3) % 4, extra_wait, between);
+          waits = {waits, $sformatf(" %0d", extra_wait)};
+          if (between)
+            matched_between++;
+        end
+      $display("RUN m6 %s: core 0's fill waited behind other fills for%s cycles; core 1 was matched while core 0's line waited for its fill in %0d of 20 trials",
+               pulled ? "pulled" : "memory", waits, matched_between);
+      if (matched_between == 0)
+        note($sformatf("m6 %s: core 1 was never matched while core 0's line waited for its fill", pulled ? "pulled" : "memory"));
+    end
+    memory.round_trip = 24;
+    case_end();
+
+    // m7: the read is between its AR register and its entry
+    case_start("m7_read_between_ar_and_entry");
+    race_sweep("m7 match around the AR handshake", FIRST_READ_MEMORY, 1, CMD_RD, EV_MEMORY_ISSUE, -3, 1);
+    case_end();
+
+    // m8: a core's next reads never get the tag of one of its fills still to come
+    case_start("m8_tag_of_a_pending_fill");
+    memory.round_trip = 100;
+    begin
+      int reuse_before = score.tag_reuse_pending_fill;
+      for (int i = 0; i < 16; i++)
+        requests.push_back(cores[0].queue_request(34'h0032_0000 + laddr_t'(i), CMD_RD));
+      cycles(60);
+      for (int i = 0; i < 6; i++)
+        void'(cores[1].queue_request(34'h0032_1000 + laddr_t'(i), CMD_RD));
+      wait_idle(3000, "m8");
+      foreach (requests[i])
+        if (requests[i].done_cycle < 0)
+          fail($sformatf("m8: core 0's read of line %h never completed", requests[i].line));
+      $display("RUN m8: %0d snoops of other requesters took the tag of a fill still to come to another core",
+               score.tag_reuse_pending_fill - reuse_before);
+      requests.delete();
+    end
+    case_end();
+
+    // m9: two requests to one line granted in consecutive cycles
+    case_start("m9_back_to_back_grants_on_one_line");
+    memory.round_trip = 24;
+    for (int trial = 0; trial < 4; trial++) begin
+      iocu_core_request first_request;
+      iocu_core_request second_request;
+      int start = cycle + 3;
+      line = race_line();
+      if (trial % 2 == 1)
+        cores[4].preload(line, ST_M, cores[4].rng.line());
+      first_request = send_request(0, line, CMD_RD, start);
+      second_request = send_request(1, line, trial < 2 ? CMD_RD : CMD_RDX, start);
+      wait_idle(800, "m9 cores");
+      release_holds();
+      if (first_request.txn != null && second_request.txn != null) begin
+        if (first_request.snoop_cycle < second_request.snoop_cycle)
+          check_race_order(first_request.txn, second_request, "m9");
+        else
+          check_race_order(second_request.txn, first_request, "m9");
+        $display("RUN m9 trial %0d: grants in cycles %0d and %0d, snoops in %0d and %0d", trial,
+                 first_request.granted, second_request.granted, first_request.snoop_cycle, second_request.snoop_cycle);
+      end else
+        fail("m9: a request was never snooped");
+    end
+    for (int delay = -4; delay <= 6; delay++) begin
+      int start = cycle + 8;
+      line = race_line();
+      void'(send_request(0, line, CMD_RD, start));
+      ports[0].earliest_valid = start + delay;
+      b = ports[0].write({line, 6'h0}, 3, -1, 4, 1, 1);
+      ports[0].send_write(b);
+      wait_idle(800, "m9 DMA write behind a core read");
+      release_holds();
+    end
+    case_end();
+
+    // m10: admission while one core's fills hold many tags
+    case_start("m10_grant_without_usable_slot");
+    memory.round_trip = 100;
+    begin
+      int progress[PORTS];
+      int most_waiting = 0;
+      traffic(1, 0, 0, 0);
+      for (int c = 0; c < CORES; c++)
+        cores[c].random_on = 0;
+      for (int i = 0; i < 20; i++)
+        requests.push_back(cores[0].queue_request(34'h0033_0000 + laddr_t'(i), CMD_RD));
+      for (int i = 0; i < 20; i++)
+        void'(cores[1].queue_request(34'h0033_1000 + laddr_t'(i), i % 2 == 0 ? CMD_RD : CMD_RDX));
+      for (int p = 0; p < PORTS; p++)
+        progress[p] = ports[p].beats_read + ports[p].bursts_written;
+      for (int i = 0; i < 600; i++) begin
+        int waiting = 0;
+        @(negedge core_clk);
+        foreach (requests[j])
+          if (requests[j].committed && requests[j].done_cycle < 0)
+            waiting++;
+        if (waiting > most_waiting)
+          most_waiting = waiting;
+      end
+      stop_traffic();
+      wait_idle(4000, "m10");
+      for (int p = 0; p < PORTS; p++)
+        if (ports[p].beats_read + ports[p].bursts_written == progress[p])
+          fail($sformatf("m10: port %0d made no progress beside core 0's reads", p));
+      foreach (requests[i])
+        if (requests[i].done_cycle < 0)
+          fail($sformatf("m10: core 0's read of line %h never completed", requests[i].line));
+      $display("RUN m10: at most %0d reads of core 0 waited for their fills at once", most_waiting);
+      requests.delete();
+    end
+    memory.round_trip = 24;
+    case_end();
+  endtask
+
+  // m6 trial: core 0 reads A (pulled from core 5, or from memory), the fills
+  // of five other cores are due around the time its line is in the block, and
+  // core 1's RDX of A is sent lag cycles after that. Memory brings at most a
+  // line every four cycles, as fast as the fill bus drains, so two of the
+  // other lines are pulled from core 1 and three come from memory. Returns
+  // the cycles that core 0's fill waited beyond its wait when alone, and
+  // whether core 1's request was matched while core 0's line waited for its
+  // fill.
+  task automatic fill_queue_trial(bit pulled, int lag, int shift, int spacers, output int extra_wait, output bit between);
+    laddr_t line = race_line();
+    iocu_core_request leader;
+    iocu_core_request lone;
+    iocu_core_request second;
+    int start;
+    int ready;
+    int alone_wait;
+    int fill_latency;
+    int offset;
+    int others[5] = '{2, 3, 4, 6, 7};
+    int event_kind = pulled ? EV_PULL_DONE : EV_LAST_BEAT;
+    line_t value = cores[5].rng.line();
+    extra_wait = 0;
+    between = 0;
+    memory.round_trip = 6;
+
+    // calibration: core 0's read alone, then core 2's read of another line alone
+    start = cycle + 3;
+    if (pulled)
+      cores[5].preload(line, ST_M, value);
+    leader = send_request(0, line, CMD_RD, start);
+    wait_idle(800, "m6 calibration");
+    lone = send_request(2, race_line(), CMD_RD, cycle + 3);
+    wait_idle(800, "m6 calibration");
+
+    // reads that only move the place of the next lines among the return rows
+    for (int i = 0; i < spacers; i++)
+      void'(send_request(3, race_line(), CMD_RD, cycle + 3));
+    wait_idle(800, "m6 spacers");
+    release_holds();
+    if (leader.txn == null || lone.done_cycle < 0) begin
+      fail("m6: a calibration read did not complete");
+      return;
+    end
+    ready = event_cycle(leader.txn, event_kind) - leader.sent;
+    alone_wait = leader.done_cycle - 3 - event_cycle(leader.txn, event_kind);
+    fill_latency = lone.done_cycle - 3 - lone.sent;
+
+    // the other fills start from about two cycles before core 0's line is in
+    offset = ready - fill_latency - 2 + shift;
+    line = race_line();
+    start = cycle + 3 + (offset < 0 ? -offset : 0);
+    if (pulled)
+      cores[5].preload(line, ST_M, value);
+    leader = send_request(0, line, CMD_RD, start);
+    foreach (others[i]) begin
+      laddr_t other_line = race_line();
+      if (i >= 3)
+        cores[1].preload(other_line, ST_M, cores[1].rng.line());
+      void'(send_request(others[i], other_line, CMD_RD, start + offset));
+    end
+    second = send_request(1, line, CMD_RDX, start + ready + lag);
+    wait_idle(1000, "m6");
+    release_holds();
+    check_race_order(leader.txn, second, $sformatf("m6 %s lag %0d", pulled ? "pulled" : "memory", lag));
+    if (cores[0].state_of(line) != ST_I || cores[1].state_of(line) != ST_M)
+      fail($sformatf("m6: after core 1's RDX core 0 is in %0d and core 1 in %0d", cores[0].state_of(line), cores[1].state_of(line)));
+    else if (pulled && cores[1].data[line] != value)
+      fail("m6: core 1 did not receive the line that core 0 had installed");
+    if (leader.txn != null && leader.done_cycle >= 0 && second.granted >= 0) begin
+      extra_wait = leader.done_cycle - 3 - event_cycle(leader.txn, event_kind) - alone_wait;
+      between = second.granted + 1 >= event_cycle(leader.txn, event_kind) && second.granted + 1 < leader.done_cycle - 3;
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // DR-4, DR-8, cases (c), (e) and the pipeline model's cases m4 to m10
 
   task automatic run_stress();
     laddr_t base;
@@ -1995,6 +2673,39 @@ module iocu_tb;
     wait_burst(b, 3000);
     wait_idle(4000, "case (e)");
     case_end(commits_except(CORES + 4) - commits_before > 100 && b.done, "the others stalled or the held write never finished");
+
+    // every port buffers exactly WRITE_SLOTS lines while memory takes no W data
+    case_start("write_slots_fill_and_hold");
+    memory.round_trip = 24;
+    begin
+      int taken[PORTS];
+      iocu_dma_burst held[$];
+      memory.wready_hold_until = cycle + 100000;
+      for (int p = 0; p < PORTS; p++) begin
+        taken[p] = ports[p].beats_written;
+        for (int i = 0; i < WRITE_SLOTS + 2; i++) begin
+          b = ports[p].write(40'h45_0000_0000 + 40'(p) * 40'h1000 + 40'(i) * 40'h40, 3);
+          ports[p].send_write(b);
+          held.push_back(b);
+        end
+      end
+      cycles(400);
+      for (int p = 0; p < PORTS; p++) begin
+        taken[p] = ports[p].beats_written - taken[p];
+        $display("RUN port %0d took %0d W beats of %0d one-line writes while memory took no W data", p, taken[p],
+                 WRITE_SLOTS + 2);
+        if (taken[p] < 4 * WRITE_SLOTS || taken[p] > 4 * WRITE_SLOTS + 2)
+          fail($sformatf("port %0d took %0d W beats with every write slot held; %0d lines of 4 beats, and two beats ahead, expected",
+                         p, taken[p], WRITE_SLOTS));
+      end
+      memory.wready_hold_until = 0;
+      foreach (held[i])
+        wait_burst(held[i], 3000);
+      wait_idle(3000, "write slots");
+    end
+    case_end();
+
+    run_model_cases();
   endtask
 
   // ------------------------------------------------------------------

@@ -3,9 +3,13 @@
 
 package iocu_tb_pkg;
 
-  // figures of the interface; TRACKER_DEPTH sizes the tables and tracker_depth
-  // is the depth of the block under test (+tracker_depth, 24 to 32)
-  localparam int TRACKER_DEPTH = 26;
+  // figures of the interface; tracker_depth is the depth of the block under
+  // test (+tracker_depth, 24 to 32), and the tables cover every 5-bit ID
+  localparam int TRACKER_DEPTH = 24;
+  localparam int MAX_DEPTH = 32;
+  localparam int SNOOP_SLOTS = 16;
+  localparam int RETURN_ROWS = 32;
+  localparam int NEVER = 32'h3FFF_FFFF;
   localparam int SNOOP_WINDOW = 4;
   localparam int RESPONSE_DELAY = 3;
   localparam int PULL_LATENCY = 3;
@@ -163,6 +167,7 @@ package iocu_tb_pkg;
   endfunction
 
   typedef class iocu_txn;
+  typedef class iocu_core_request;
   typedef class iocu_ref_model;
   typedef class iocu_core_model;
   typedef class iocu_dma_master;
