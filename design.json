@@ -13,7 +13,9 @@
     "rtl/iocu_mem_port.sv",
     "rtl/iocu_reset_sync.sv",
     "rtl/iocu_retry_scheduler.sv",
+    "rtl/iocu_return_rows.sv",
     "rtl/iocu_snoop_combiner.sv",
+    "rtl/iocu_snoop_slots.sv",
     "rtl/iocu_sram_128x64.sv",
     "rtl/iocu_sram_32x46.sv",
     "rtl/iocu_sram_64x64.sv",

@@ -1,9 +1,9 @@
 // Arbiter of the coherent bus address. Each core's requests wait in a buffer of
 // CORE_CREDITS slots written from the pins, and a grant frees its slot and
 // returns the credit. A re-entering transaction wins over new requests, which go
-// weighted round-robin over the eight cores and the DMA queue, and only while the
-// tracker has a free entry for every new request already granted. A granted slot
-// is read by the tracker in the next cycle, before the core can refill it.
+// weighted round-robin over the eight cores and the DMA queue, each only while
+// the snoop slots keep enough slots free for it. A granted buffer slot is read
+// by stage 3 in the next cycle, before the core can refill it.
 
 module iocu_arbiter
   import iocu_pkg::*;
@@ -33,9 +33,8 @@ module iocu_arbiter
   input  logic [31:0]                             core_weight,
   input  logic [3:0]                              dma_weight,
 
-  // tracker occupancy
-  input  logic [5:0]                              free_entries,
-  input  logic [1:0]                              pending_allocations,
+  // requesters that stage 4 will find a slot for
+  input  logic [CORES:0]                          requester_allowed,
 
   // grant register and address mux
   output logic                                    granted_valid,
@@ -72,9 +71,9 @@ module iocu_arbiter
 
   always_comb begin
     for (int core = 0; core < CORES; core++) begin
-      requesting[core] = buffer_occupancy[core] != '0;
+      requesting[core] = (buffer_occupancy[core] != '0) && requester_allowed[core];
     end
-    requesting[DMA_INDEX] = dma_request_valid;
+    requesting[DMA_INDEX] = dma_request_valid && requester_allowed[DMA_INDEX];
   end
 
   // weighted round-robin
@@ -85,10 +84,8 @@ module iocu_arbiter
   logic       keep_turn;
   logic [3:0] next_owner;
   logic [3:0] winner;
-  logic       new_allowed;
   logic       grant_new;
   logic       grant_reentry;
-  logic [6:0] needed_entries;
 
   always_comb begin
     if (turn_owner == 4'(DMA_INDEX)) begin
@@ -124,13 +121,8 @@ module iocu_arbiter
   assign keep_turn = turn_valid && requesting_by_code[turn_owner] && (turn_count < owner_weight);
   assign winner = keep_turn ? turn_owner : next_owner;
 
-  // A new request needs an entry when it reaches stage 4, so the entries
-  // already promised to stages 2 to 4 come off the free count first.
-  assign needed_entries = 7'd1 + 7'(pending_allocations) + 7'(granted_valid && !granted_reentry);
-  assign new_allowed = {1'b0, free_entries} >= needed_entries;
-
   assign grant_reentry = reentry_valid;
-  assign grant_new = !reentry_valid && new_allowed && (|requesting);
+  assign grant_new = !reentry_valid && (|requesting);
   assign dma_grant = grant_new && (winner == 4'(DMA_INDEX));
 
   logic [CORES-1:0] core_grant;

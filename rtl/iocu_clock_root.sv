@@ -14,11 +14,13 @@ module iocu_clock_root (
   // Every cell here is a PDK cell instantiated by name and kept whole, because
   // synthesis would otherwise remove the delay line as redundant buffers and
   // turn the muxes into logic that gives the generated clocks no fixed pin.
-  // One step is sixteen hold buffers. With eleven, the routed design showed
-  // gaps of 386, 275 and 172 ps at FF between adjacent groups: each group's
-  // tree spreads its arrivals, and the early and late derates on the delay
-  // line pull the later groups together, so the steps need this much more.
-  localparam int STEP_CELLS = 16;
+  // One step is eighteen hold buffers. The stagger is judged with the early
+  // and late derates on the whole line, so the gap between groups 2 and 3 is
+  // one early step less the spread that two steps build up, and each buffer
+  // adds only about 24 ps to it at FF. Sixteen left 317 ps on an extracted
+  // layout of run r08 and eighteen gave 365 to 377 ps, for a margin of 60 ps
+  // or more over the 300 ps that the stagger needs.
+  localparam int STEP_CELLS = 18;
 
   // scan_clk delay line, tapped every step
   logic [3*STEP_CELLS:0] delay_line;

@@ -1,7 +1,7 @@
 // Data path: the eight SRAM macros and the beats that move through them. Pulled
 // beats come through the core data input registers and one registered 8:1 mux,
-// and go to an intervention slot (writebacks and DMA writes) or to the entry's
-// read-return row (reads). Memory read beats share that row's write port, so
+// and go to an intervention slot (writebacks and DMA writes) or to a return
+// row (reads). Memory read beats share that row's write port, so
 // they yield to pulled beats and wait in a short queue. The read-return read
 // port serves the fill bus first and the DMA ports otherwise, and the write
 // engine reads a line's DMA data, byte mask and pulled data, merges them and
@@ -20,30 +20,31 @@ module iocu_data_path
 
   // pulls
   input  logic                                         pull_issue_valid,
-  input  logic [TAG_WIDTH-1:0]                         pull_issue_tag,
+  input  logic [SLOT_INDEX_WIDTH-1:0]                  pull_issue_tag,
   input  logic                                         pull_issue_to_slot,
   input  logic [SLOT_WIDTH-1:0]                        pull_issue_slot,
+  input  logic [ROW_WIDTH-1:0]                         pull_issue_row,
   output logic                                         return_pull_allowed,
   output logic                                         pull_done_valid,
   output logic [TAG_WIDTH-1:0]                         pull_done_tag,
+  output logic                                         pull_done_row_valid,
+  output logic [ROW_WIDTH-1:0]                         pull_done_row,
 
   // memory read beats
   input  logic                                         read_beat_valid,
-  input  logic [TAG_WIDTH-1:0]                         read_beat_tag,
+  input  logic [ROW_WIDTH-1:0]                         read_beat_row,
   input  logic [1:0]                                   read_beat_index,
   input  logic [DATA_WIDTH-1:0]                        read_beat_data,
   input  logic                                         read_beat_last,
   input  logic [1:0]                                   read_beat_resp,
-  input  logic [TRACKER_DEPTH-1:0]                     read_drop,
   output logic                                         read_written_valid,
-  output logic [TAG_WIDTH-1:0]                         read_written_tag,
+  output logic [ROW_WIDTH-1:0]                         read_written_row,
   output logic [1:0]                                   read_written_resp,
-  output logic                                         read_dropped_valid,
-  output logic [TAG_WIDTH-1:0]                         read_dropped_tag,
 
   // fill
   input  logic                                         fill_command_valid,
-  input  logic [TAG_WIDTH-1:0]                         fill_command_tag,
+  input  logic [ROW_WIDTH-1:0]                         fill_command_row,
+  input  logic [SLOT_INDEX_WIDTH-1:0]                  fill_command_tag,
   input  logic [2:0]                                   fill_command_core,
   output logic                                         fill_command_ready,
   output logic                                         fill_valid,
@@ -52,7 +53,7 @@ module iocu_data_path
   output logic [DATA_WIDTH-1:0]                        fill_data,
   output logic                                         fill_last,
   output logic                                         fill_done_valid,
-  output logic [TAG_WIDTH-1:0]                         fill_done_tag,
+  output logic [ROW_WIDTH-1:0]                         fill_done_row,
 
   // DMA read-return rows
   input  logic [DMA_PORTS-1:0]                         rr_request,
@@ -69,15 +70,11 @@ module iocu_data_path
 
   // memory write
   input  logic                                         write_command_valid,
-  input  logic [TAG_WIDTH-1:0]                         write_command_tag,
   input  logic                                         write_command_use_slot,
   input  logic [SLOT_WIDTH-1:0]                        write_command_slot,
   input  logic                                         write_command_use_buffer,
   input  logic [WRITE_ROW_WIDTH-1:0]                   write_command_row,
-  output logic                                         write_command_ready,
-  output logic                                         aw_push_valid,
-  output logic [TAG_WIDTH-1:0]                         aw_push_tag,
-  input  logic                                         aw_push_ready,
+  output logic                                         write_command_room,
   output logic                                         w_valid,
   output logic [DATA_WIDTH-1:0]                        w_data,
   output logic [15:0]                                  w_strobe,
@@ -93,6 +90,7 @@ module iocu_data_path
   localparam int PULL_QUEUE_DEPTH = 4;
   localparam int BEAT_QUEUE_DEPTH = 4;
   localparam int WRITE_QUEUE_DEPTH = 4;
+  localparam int COMMAND_QUEUE_DEPTH = 4;
 
   // SRAM ports
   logic                  return_read_enable;
@@ -189,7 +187,8 @@ module iocu_data_path
   end
 
   // pulls in flight, in issue order
-  logic [PULL_QUEUE_DEPTH-1:0][TAG_WIDTH-1:0]  flight_tag;
+  logic [PULL_QUEUE_DEPTH-1:0][SLOT_INDEX_WIDTH-1:0] flight_tag;
+  logic [PULL_QUEUE_DEPTH-1:0][ROW_WIDTH-1:0]  flight_row;
   logic [PULL_QUEUE_DEPTH-1:0]                 flight_to_slot;
   logic [PULL_QUEUE_DEPTH-1:0][SLOT_WIDTH-1:0] flight_slot;
   logic [1:0]                                  flight_head;
@@ -210,6 +209,7 @@ module iocu_data_path
   always_ff @(posedge clk) begin
     if (pull_issue_valid) begin
       flight_tag[flight_tail] <= pull_issue_tag;
+      flight_row[flight_tail] <= pull_issue_row;
       flight_to_slot[flight_tail] <= pull_issue_to_slot;
       flight_slot[flight_tail] <= pull_issue_slot;
     end
@@ -224,6 +224,8 @@ module iocu_data_path
       pulled_beat <= '0;
       pull_done_valid <= 1'b0;
       pull_done_tag <= '0;
+      pull_done_row_valid <= 1'b0;
+      pull_done_row <= '0;
     end else begin
       if (pull_issue_valid) begin
         flight_tail <= flight_tail + 1'b1;
@@ -237,7 +239,9 @@ module iocu_data_path
         pulled_beat <= pulled_beat + 1'b1;
       end
       pull_done_valid <= flight_pop;
-      pull_done_tag <= flight_tag[flight_head];
+      pull_done_tag <= TAG_WIDTH'(flight_tag[flight_head]);
+      pull_done_row_valid <= flight_pop && !flight_to_slot[flight_head];
+      pull_done_row <= flight_row[flight_head];
     end
   end
 
@@ -248,7 +252,7 @@ module iocu_data_path
   // memory read beats
   logic                                         incoming_keep;
   logic                                         return_port_free;
-  logic [BEAT_QUEUE_DEPTH-1:0][TAG_WIDTH-1:0]   beat_queue_tag;
+  logic [BEAT_QUEUE_DEPTH-1:0][ROW_WIDTH-1:0]   beat_queue_row;
   logic [BEAT_QUEUE_DEPTH-1:0][1:0]             beat_queue_index;
   logic [BEAT_QUEUE_DEPTH-1:0]                  beat_queue_last;
   logic [BEAT_QUEUE_DEPTH-1:0][1:0]             beat_queue_resp;
@@ -260,7 +264,7 @@ module iocu_data_path
   logic                                         beat_bypass;
   logic                                         beat_push;
 
-  assign incoming_keep = read_beat_valid && !read_drop[read_beat_tag];
+  assign incoming_keep = read_beat_valid;
   assign return_port_free = !pulled_to_return;
   assign beat_from_queue = return_port_free && (beat_count != '0);
   assign beat_bypass = return_port_free && (beat_count == '0) && incoming_keep;
@@ -268,7 +272,7 @@ module iocu_data_path
 
   always_ff @(posedge clk) begin
     if (beat_push) begin
-      beat_queue_tag[beat_tail] <= read_beat_tag;
+      beat_queue_row[beat_tail] <= read_beat_row;
       beat_queue_index[beat_tail] <= read_beat_index;
       beat_queue_last[beat_tail] <= read_beat_last;
       beat_queue_resp[beat_tail] <= read_beat_resp;
@@ -299,10 +303,8 @@ module iocu_data_path
       beat_tail <= '0;
       beat_count <= '0;
       read_written_valid <= 1'b0;
-      read_written_tag <= '0;
+      read_written_row <= '0;
       read_written_resp <= '0;
-      read_dropped_valid <= 1'b0;
-      read_dropped_tag <= '0;
     end else begin
       if (beat_push) begin
         beat_tail <= beat_tail + 1'b1;
@@ -313,15 +315,13 @@ module iocu_data_path
       beat_count <= beat_count + 3'(beat_push) - 3'(beat_from_queue);
       if (beat_from_queue) begin
         read_written_valid <= beat_queue_last[beat_head];
-        read_written_tag <= beat_queue_tag[beat_head];
+        read_written_row <= beat_queue_row[beat_head];
         read_written_resp <= beat_queue_resp[beat_head];
       end else begin
         read_written_valid <= beat_bypass && read_beat_last;
-        read_written_tag <= read_beat_tag;
+        read_written_row <= read_beat_row;
         read_written_resp <= read_beat_resp;
       end
-      read_dropped_valid <= read_beat_valid && read_drop[read_beat_tag] && read_beat_last;
-      read_dropped_tag <= read_beat_tag;
     end
   end
 
@@ -334,20 +334,23 @@ module iocu_data_path
   always_comb begin
     return_write_enable = pulled_to_return || beat_from_queue || beat_bypass;
     if (pulled_to_return) begin
-      return_write_address = {flight_tag[flight_head], pulled_beat};
+      return_write_address = {flight_row[flight_head], pulled_beat};
       return_write_data = pulled_data;
     end else if (beat_from_queue) begin
-      return_write_address = {beat_queue_tag[beat_head], beat_queue_index[beat_head]};
+      return_write_address = {beat_queue_row[beat_head], beat_queue_index[beat_head]};
       return_write_data = beat_queue_data[beat_head];
     end else begin
-      return_write_address = {read_beat_tag, read_beat_index};
+      return_write_address = {read_beat_row, read_beat_index};
       return_write_data = read_beat_data;
     end
   end
 
   // fill engine
   logic                 fill_active;
+  logic [ROW_WIDTH-1:0] fill_read_row;
   logic [TAG_WIDTH-1:0] fill_read_tag;
+  logic [ROW_WIDTH-1:0] fill_stage_row;
+  logic [ROW_WIDTH-1:0] fill_row;
   logic [2:0]           fill_read_core;
   logic [1:0]           fill_beat;
   logic                 fill_stage_valid;
@@ -363,7 +366,9 @@ module iocu_data_path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_active <= 1'b0;
+      fill_read_row <= '0;
       fill_read_tag <= '0;
+      fill_stage_row <= '0;
       fill_read_core <= '0;
       fill_beat <= '0;
       fill_stage_valid <= 1'b0;
@@ -373,11 +378,13 @@ module iocu_data_path
       fill_valid <= 1'b0;
       fill_core <= '0;
       fill_tag <= '0;
+      fill_row <= '0;
       fill_last <= 1'b0;
     end else begin
       if (fill_accept) begin
         fill_active <= 1'b1;
-        fill_read_tag <= fill_command_tag;
+        fill_read_row <= fill_command_row;
+        fill_read_tag <= TAG_WIDTH'(fill_command_tag);
         fill_read_core <= fill_command_core;
       end else if (fill_beat == 2'd3) begin
         fill_active <= 1'b0;
@@ -387,11 +394,13 @@ module iocu_data_path
       end
       fill_stage_valid <= fill_active;
       fill_stage_tag <= fill_read_tag;
+      fill_stage_row <= fill_read_row;
       fill_stage_core <= fill_read_core;
       fill_stage_last <= fill_beat == 2'd3;
       fill_valid <= fill_stage_valid;
       fill_core <= fill_stage_core;
       fill_tag <= fill_stage_tag;
+      fill_row <= fill_stage_row;
       fill_last <= fill_stage_valid && fill_stage_last;
     end
   end
@@ -408,7 +417,7 @@ module iocu_data_path
   end
 
   assign fill_done_valid = fill_valid && fill_last;
-  assign fill_done_tag = fill_tag;
+  assign fill_done_row = fill_row;
 
   // read-return read port, fill first, then the ports round-robin
   logic [2:0] read_last_port;
@@ -449,7 +458,7 @@ module iocu_data_path
   end
 
   assign return_read_enable = fill_active || read_port_valid;
-  assign return_read_address = fill_active ? {fill_read_tag, fill_beat} : rr_address[read_port];
+  assign return_read_address = fill_active ? {fill_read_row, fill_beat} : rr_address[read_port];
   assign rr_data = return_read_data;
 
   // write-data and byte-mask write port, ports round-robin
@@ -522,11 +531,47 @@ module iocu_data_path
   logic [2:0]                 write_queue_count;
   logic                       slot_release;
 
+  // Lines wait here in the order of their AW, which is the order their W
+  // beats must follow.
+  logic [COMMAND_QUEUE_DEPTH-1:0][WRITE_ROW_WIDTH-1:0] command_row;
+  logic [COMMAND_QUEUE_DEPTH-1:0][SLOT_WIDTH-1:0]      command_slot;
+  logic [COMMAND_QUEUE_DEPTH-1:0]                      command_use_slot;
+  logic [COMMAND_QUEUE_DEPTH-1:0]                      command_use_buffer;
+  logic [1:0]                                          command_head;
+  logic [1:0]                                          command_tail;
+  logic [2:0]                                          command_count;
+
+  // A line offered to the AW register now is pushed in the next cycle, after
+  // the one that may be pushed in this cycle.
+  assign write_command_room = (command_count + 3'(write_command_valid)) < 3'(COMMAND_QUEUE_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (write_command_valid) begin
+      command_row[command_tail] <= write_command_row;
+      command_slot[command_tail] <= write_command_slot;
+      command_use_slot[command_tail] <= write_command_use_slot;
+      command_use_buffer[command_tail] <= write_command_use_buffer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_head <= '0;
+      command_tail <= '0;
+      command_count <= '0;
+    end else begin
+      if (write_command_valid) begin
+        command_tail <= command_tail + 1'b1;
+      end
+      if (engine_accept) begin
+        command_head <= command_head + 1'b1;
+      end
+      command_count <= command_count + 3'(write_command_valid) - 3'(engine_accept);
+    end
+  end
+
   assign engine_issue = engine_active && ((write_queue_count + 3'(stage_valid)) < 3'(WRITE_QUEUE_DEPTH));
-  assign write_command_ready = (!engine_active || (engine_issue && (engine_beat == 2'd3))) && aw_push_ready;
-  assign engine_accept = write_command_valid && write_command_ready;
-  assign aw_push_valid = engine_accept;
-  assign aw_push_tag = write_command_tag;
+  assign engine_accept = (command_count != '0) && (!engine_active || (engine_issue && (engine_beat == 2'd3)));
   assign slot_release = engine_issue && (engine_beat == 2'd3) && engine_use_slot;
 
   always_ff @(posedge clk) begin
@@ -544,10 +589,10 @@ module iocu_data_path
     end else begin
       if (engine_accept) begin
         engine_active <= 1'b1;
-        engine_row <= write_command_row;
-        engine_slot <= write_command_slot;
-        engine_use_slot <= write_command_use_slot;
-        engine_use_buffer <= write_command_use_buffer;
+        engine_row <= command_row[command_head];
+        engine_slot <= command_slot[command_head];
+        engine_use_slot <= command_use_slot[command_head];
+        engine_use_buffer <= command_use_buffer[command_head];
       end else if (engine_issue && (engine_beat == 2'd3)) begin
         engine_active <= 1'b0;
       end

@@ -50,13 +50,22 @@ module iocu_dma_port
   output logic [39:6]                  line_address,
   output logic [2:0]                   line_slot,
 
-  // allocation and completion
-  input  logic                         alloc_valid,
-  input  logic [4:0]                   alloc_tag,
-  input  logic [TRACKER_DEPTH-1:0]     line_done,
-  input  logic [2*TRACKER_DEPTH-1:0]   line_resp,
+  // completions
+  input  logic                         line_event_valid,
+  input  logic [2:0]                   line_event_port,
+  input  logic [1:0]                   line_event_place,
+  input  logic [ROW_WIDTH-1:0]         line_event_row,
+  input  logic [1:0]                   line_event_resp,
+  input  logic                         write_event_valid,
+  input  logic [2:0]                   write_event_port,
+  input  logic [2:0]                   write_event_index,
+  input  logic [1:0]                   write_event_resp,
+  input  logic                         fail_valid,
+  input  logic [2:0]                   fail_port,
+  input  logic                         fail_write,
+  input  logic [2:0]                   fail_index,
   output logic                         release_valid,
-  output logic [4:0]                   release_tag,
+  output logic [ROW_WIDTH-1:0]         release_row,
 
   // read-return rows
   output logic                         rr_request,
@@ -99,7 +108,6 @@ module iocu_dma_port
   localparam int READ_LINES = 4;
   localparam int READ_BURSTS = 4;
   localparam int WRITE_BURSTS = 8;
-  localparam int ALLOC_ORDER = 16;
   localparam int READY_LINES = 8;
   localparam int BEAT_BUFFER = 3;
   localparam logic [4:0] ROW_BASE = 5'(PORT_INDEX * WRITE_SLOTS);
@@ -144,12 +152,16 @@ module iocu_dma_port
     return result;
   endfunction
 
-  // completion flags indexed by tag
-  logic [31:0] done_by_tag;
-  logic [63:0] resp_by_tag;
+  // completions of this port's lines
+  logic read_event;
+  logic read_failed;
+  logic write_done_event;
+  logic write_failed;
 
-  assign done_by_tag = 32'(line_done);
-  assign resp_by_tag = 64'(line_resp);
+  assign read_event = line_event_valid && (line_event_port == 3'(PORT_INDEX));
+  assign read_failed = fail_valid && !fail_write && (fail_port == 3'(PORT_INDEX));
+  assign write_done_event = write_event_valid && (write_event_port == 3'(PORT_INDEX));
+  assign write_failed = fail_valid && fail_write && (fail_port == 3'(PORT_INDEX));
 
   // AR register
 
@@ -415,11 +427,9 @@ module iocu_dma_port
 
   // write slots
   logic [WRITE_SLOTS-1:0] slot_busy;
-  logic [WRITE_SLOTS-1:0] slot_allocated;
   logic [WRITE_SLOTS-1:0] slot_done;
   logic [39:6]            slot_line [WRITE_SLOTS];
   logic [2:0]             slot_burst [WRITE_SLOTS];
-  logic [4:0]             slot_tag [WRITE_SLOTS];
   logic [1:0]             slot_code [WRITE_SLOTS];
   logic                   free_slot_any;
   logic [2:0]             free_slot;
@@ -560,6 +570,7 @@ module iocu_dma_port
   logic       prefer_write;
   logic       line_handshake;
   logic [2:0] next_ready_slot;
+  logic [1:0] read_place;
 
   assign line_load = !line_valid || line_ready;
   assign line_handshake = line_valid && line_ready;
@@ -600,7 +611,7 @@ module iocu_dma_port
     if (load_read) begin
       line_write <= 1'b0;
       line_address <= split_line;
-      line_slot <= 3'd0;
+      line_slot <= 3'(read_place);
       line_first_beat <= split_first;
       line_last_beat <= split_last;
       line_burst_end <= split_end;
@@ -611,45 +622,10 @@ module iocu_dma_port
     end
   end
 
-  // allocation order
-
-  // Tags arrive in handshake order for reads and writes together, so the kind
-  // of every handshaken line is queued until its tag comes back.
-  logic       order_write [ALLOC_ORDER];
-  logic [2:0] order_slot [ALLOC_ORDER];
-  logic [3:0] order_head;
-  logic [3:0] order_tail;
-  logic       alloc_write;
-  logic [2:0] alloc_slot;
-
-  assign alloc_write = order_write[order_head];
-  assign alloc_slot = order_slot[order_head];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      order_head <= '0;
-      order_tail <= '0;
-    end else begin
-      if (line_handshake) begin
-        order_tail <= order_tail + 4'd1;
-      end
-      if (alloc_valid) begin
-        order_head <= order_head + 4'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (line_handshake) begin
-      order_write[order_tail] <= line_write;
-      order_slot[order_tail] <= line_slot;
-    end
-  end
-
   // read lines held by the port
 
-  logic [4:0]            held_tag [READ_LINES];
-  logic [READ_LINES-1:0] held_allocated;
+  logic [ROW_WIDTH-1:0]  held_row [READ_LINES];
+  logic [READ_LINES-1:0] held_has_row;
   logic [READ_LINES-1:0] held_ready;
   logic [1:0]            held_code [READ_LINES];
   logic [1:0]            held_beat [READ_LINES];
@@ -658,22 +634,19 @@ module iocu_dma_port
   logic                  held_on_last [READ_LINES];
   logic [1:0]            held_head;
   logic [1:0]            held_tail;
-  logic [1:0]            held_alloc;
   logic                  held_push;
   logic                  held_pop;
   logic                  held_step;
-  logic                  held_alloc_now;
   logic                  release_read;
 
+  // A line loaded in the cycle of another read's handshake takes the next place.
   assign held_push = line_handshake && !line_write;
-  assign held_alloc_now = alloc_valid && !alloc_write;
+  assign read_place = held_tail + 2'(held_push);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_head <= '0;
       held_tail <= '0;
-      held_alloc <= '0;
-      held_allocated <= '0;
       held_ready <= '0;
       reads_held <= '0;
     end else begin
@@ -683,16 +656,13 @@ module iocu_dma_port
       if (held_pop) begin
         held_head <= held_head + 2'd1;
       end
-      if (held_alloc_now) begin
-        held_alloc <= held_alloc + 2'd1;
-      end
       for (int line = 0; line < READ_LINES; line++) begin
         if (held_pop && (held_head == 2'(line))) begin
-          held_allocated[line] <= 1'b0;
-        end else if (held_alloc_now && (held_alloc == 2'(line))) begin
-          held_allocated[line] <= 1'b1;
+          held_ready[line] <= 1'b0;
         end
-        held_ready[line] <= held_allocated[line] && done_by_tag[held_tag[line]] && !(held_pop && (held_head == 2'(line)));
+        if ((read_event && (line_event_place == 2'(line))) || (read_failed && (fail_index[1:0] == 2'(line)))) begin
+          held_ready[line] <= 1'b1;
+        end
       end
       reads_held <= reads_held + 3'(held_push) - 3'(release_read);
     end
@@ -700,10 +670,15 @@ module iocu_dma_port
 
   always_ff @(posedge clk) begin
     for (int line = 0; line < READ_LINES; line++) begin
-      held_code[line] <= resp_by_tag[2*held_tag[line] +: 2];
-    end
-    if (held_alloc_now) begin
-      held_tag[held_alloc] <= alloc_tag;
+      if (read_event && (line_event_place == 2'(line))) begin
+        held_code[line] <= line_event_resp;
+        held_row[line] <= line_event_row;
+        held_has_row[line] <= 1'b1;
+      end
+      if (read_failed && (fail_index[1:0] == 2'(line))) begin
+        held_code[line] <= AXI_RESPONSE_SLVERR;
+        held_has_row[line] <= 1'b0;
+      end
     end
     if (held_step) begin
       held_beat[held_head] <= held_beat[held_head] + 2'd1;
@@ -754,8 +729,9 @@ module iocu_dma_port
   logic [1:0]             beat_resp [BEAT_BUFFER];
   logic                   beat_last [BEAT_BUFFER];
 
-  logic read_pending;
-  logic [4:0] read_pending_tag;
+  logic                 read_pending;
+  logic                 read_pending_has_row;
+  logic [ROW_WIDTH-1:0] read_pending_row;
 
   assign head_valid = read_count != 3'd0;
   assign head_kind = read_kind[read_head];
@@ -771,7 +747,7 @@ module iocu_dma_port
 
   assign memory_issue = head_valid && (head_kind == KIND_MEMORY) && head_line_ready && beat_room && (!head_line_last || release_room);
   assign rr_request = memory_issue && !head_line_error;
-  assign rr_address = {held_tag[held_head], held_beat[held_head]};
+  assign rr_address = {held_row[held_head], held_beat[held_head]};
   assign row_issue = rr_grant;
   assign zero_line_issue = memory_issue && head_line_error;
   assign error_issue = head_valid && (head_kind == KIND_ERROR) && beat_room;
@@ -826,7 +802,8 @@ module iocu_dma_port
       land_last <= issue_last;
     end
     if (held_pop) begin
-      read_pending_tag <= held_tag[held_head];
+      read_pending_row <= held_row[held_head];
+      read_pending_has_row <= held_has_row[held_head];
     end
   end
 
@@ -928,57 +905,50 @@ module iocu_dma_port
   assign release_read = read_pending && (prefer_read || !done_slot_any);
   assign release_write = done_slot_any && !release_read;
 
+  // Only a line that has a row gives it back; a failed line never had one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_valid <= 1'b0;
-      release_tag <= '0;
+      release_row <= '0;
       prefer_read <= 1'b0;
     end else begin
-      release_valid <= release_read || release_write;
+      release_valid <= release_read && read_pending_has_row;
+      release_row <= read_pending_row;
       if (release_read) begin
-        release_tag <= read_pending_tag;
         prefer_read <= 1'b0;
       end else if (release_write) begin
-        release_tag <= slot_tag[done_slot];
         prefer_read <= 1'b1;
       end
     end
   end
 
   // write slot state
-
-  logic slot_alloc_now;
-
-  assign slot_alloc_now = alloc_valid && alloc_write;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_busy <= '0;
-      slot_allocated <= '0;
       slot_done <= '0;
     end else begin
       for (int slot = 0; slot < WRITE_SLOTS; slot++) begin
         if (release_write && (done_slot == 3'(slot))) begin
           slot_busy[slot] <= 1'b0;
-          slot_allocated[slot] <= 1'b0;
-        end else begin
-          if (slot_take && (free_slot == 3'(slot))) begin
-            slot_busy[slot] <= 1'b1;
-          end
-          if (slot_alloc_now && (alloc_slot == 3'(slot))) begin
-            slot_allocated[slot] <= 1'b1;
-          end
+          slot_done[slot] <= 1'b0;
+        end else if (slot_take && (free_slot == 3'(slot))) begin
+          slot_busy[slot] <= 1'b1;
         end
-        slot_done[slot] <= slot_allocated[slot] && done_by_tag[slot_tag[slot]] && !(release_write && (done_slot == 3'(slot)));
+        if ((write_done_event && (write_event_index == 3'(slot))) || (write_failed && (fail_index == 3'(slot)))) begin
+          slot_done[slot] <= 1'b1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < WRITE_SLOTS; slot++) begin
-      slot_code[slot] <= resp_by_tag[2*slot_tag[slot] +: 2];
-      if (slot_alloc_now && (alloc_slot == 3'(slot))) begin
-        slot_tag[slot] <= alloc_tag;
+      if (write_done_event && (write_event_index == 3'(slot))) begin
+        slot_code[slot] <= write_event_resp;
+      end
+      if (write_failed && (fail_index == 3'(slot))) begin
+        slot_code[slot] <= AXI_RESPONSE_SLVERR;
       end
       if (line_complete && (walk_slot == 3'(slot))) begin
         slot_line[slot] <= walk_line;
@@ -1121,7 +1091,6 @@ module iocu_dma_port
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      alloc_has_line : assert (!alloc_valid || (order_head != order_tail));
       row_grant_requested : assert (!rr_grant || rr_request);
       write_grant_requested : assert (!wd_grant || wd_request);
     end

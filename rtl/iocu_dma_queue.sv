@@ -2,7 +2,6 @@
 // of two slots, whose head is the DMA requester of the arbiter. A granted slot
 // keeps its contents through the next cycle for the tracker's address mux,
 // because a slot freed by a grant is refilled one cycle later at the earliest.
-// Allocations come back in grant order and go to their ports one cycle later.
 
 module iocu_dma_queue
   import iocu_pkg::*;
@@ -23,14 +22,7 @@ module iocu_dma_queue
   output logic [LINE_ADDRESS_WIDTH-1:0]               granted_address,
   output logic                                        granted_write,
   output logic [2:0]                                  granted_port,
-  output logic [2:0]                                  granted_slot,
-
-  // allocation from the tracker
-  input  logic                                        allocate_valid,
-  input  logic [TAG_WIDTH-1:0]                        allocate_tag,
-  input  logic [2:0]                                  allocate_port,
-  output logic [DMA_PORTS-1:0]                        port_alloc_valid,
-  output logic [TAG_WIDTH-1:0]                        port_alloc_tag
+  output logic [2:0]                                  granted_slot
 );
 
   localparam int QUEUE_DEPTH = 2;
@@ -113,18 +105,5 @@ module iocu_dma_queue
   assign granted_write = queue_write[granted_index];
   assign granted_port = queue_port[granted_index];
   assign granted_slot = queue_slot[granted_index];
-
-  // allocation pulses
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      port_alloc_valid <= '0;
-      port_alloc_tag <= '0;
-    end else begin
-      for (int port = 0; port < DMA_PORTS; port++) begin
-        port_alloc_valid[port] <= allocate_valid && (allocate_port == 3'(port));
-      end
-      port_alloc_tag <= allocate_tag;
-    end
-  end
 
 endmodule

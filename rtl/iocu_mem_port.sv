@@ -1,9 +1,10 @@
-// AXI4 master to the memory controller. The tracker entry number is the ID and
-// every access is one 4-beat INCR burst of a line. Reads wait in a queue of
-// tags in snoop order, writes arrive from the data path as an address and four
-// beats, and both take their line address from the tracker's table. Read beats
-// of different IDs may interleave, so the beat number and the worst response of
-// each line are kept per ID.
+// AXI4 master to the memory controller. The ID of every access is a tracker
+// entry, and every access is one 4-beat INCR burst of a line. The ID of a last
+// read beat or a write response at the pins goes straight into the AR or AW
+// register when an access is waiting, so that it is on the port again in the
+// next cycle, and every other free ID waits in a pool. Read beats of different
+// IDs may interleave, so the beat number and the worst response are kept per
+// ID.
 
 module iocu_mem_port
   import iocu_pkg::*;
@@ -11,25 +12,46 @@ module iocu_mem_port
   input  logic                                          clk,
   input  logic                                          rst_n,
 
-  // tracker
-  input  logic [TRACKER_DEPTH-1:0][LINE_ADDRESS_WIDTH-1:0] entry_address,
-  input  logic                                          read_issue_valid,
-  input  logic [TAG_WIDTH-1:0]                          read_issue_tag,
-  output logic                                          write_response_valid,
-  output logic [TAG_WIDTH-1:0]                          write_response_tag,
-  output logic [1:0]                                    write_response_resp,
+  // reads from the snoop slots
+  input  logic                                          read_request_valid,
+  input  logic [SLOT_INDEX_WIDTH-1:0]                   read_request_slot,
+  input  logic [LINE_ADDRESS_WIDTH-1:0]                 read_request_address,
+  input  logic                                          read_row_available,
+  input  logic [ROW_WIDTH-1:0]                          read_row,
+  input  logic                                          row_pull_waiting,
+  output logic                                          read_moving,
+  output logic [SLOT_INDEX_WIDTH-1:0]                   read_moving_slot,
+  output logic [ID_WIDTH-1:0]                           read_moving_id,
+  output logic [ROW_WIDTH-1:0]                          read_moving_row,
+  output logic [LINE_ADDRESS_WIDTH-1:0]                 read_moving_address,
 
-  // data path
-  input  logic                                          aw_push_valid,
-  input  logic [TAG_WIDTH-1:0]                          aw_push_tag,
-  output logic                                          aw_push_ready,
+  // writes from the snoop slots, beats from the data path
+  input  logic                                          write_request_valid,
+  input  logic [SLOT_INDEX_WIDTH-1:0]                   write_request_slot,
+  input  logic [LINE_ADDRESS_WIDTH-1:0]                 write_request_address,
+  input  logic                                          write_command_room,
+  output logic                                          write_moving,
+  output logic [SLOT_INDEX_WIDTH-1:0]                   write_moving_slot,
+  output logic [ID_WIDTH-1:0]                           write_moving_id,
+  output logic [LINE_ADDRESS_WIDTH-1:0]                 write_moving_address,
   input  logic                                          w_valid,
   input  logic [DATA_WIDTH-1:0]                         w_data,
   input  logic [15:0]                                   w_strobe,
   input  logic                                          w_last,
   output logic                                          w_ready,
+
+  // tracker
+  input  logic [TRACKER_DEPTH-1:0][ROW_WIDTH-1:0]       entry_row,
+  output logic                                          beat_done_valid,
+  output logic [ID_WIDTH-1:0]                           beat_done_id,
+  output logic                                          write_response_valid,
+  output logic [ID_WIDTH-1:0]                           write_response_tag,
+  output logic [1:0]                                    write_response_resp,
+  output logic [5:0]                                    entries_in_use,
+
+  // read beats to the data path
   output logic                                          read_beat_valid,
-  output logic [TAG_WIDTH-1:0]                          read_beat_tag,
+  output logic [ROW_WIDTH-1:0]                          read_beat_row,
   output logic [1:0]                                    read_beat_index,
   output logic [DATA_WIDTH-1:0]                         read_beat_data,
   output logic                                          read_beat_last,
@@ -67,8 +89,33 @@ module iocu_mem_port
   output logic                                          mem_rready
 );
 
-  localparam int READ_QUEUE_DEPTH = 1 << TAG_WIDTH;
-  localparam int WRITE_QUEUE_DEPTH = 2;
+  function automatic logic [ID_WIDTH-1:0] lowest_id(input logic [TRACKER_DEPTH-1:0] vector);
+    lowest_id = '0;
+    for (int index = TRACKER_DEPTH - 1; index >= 0; index--) begin
+      if (vector[index]) begin
+        lowest_id = ID_WIDTH'(index);
+      end
+    end
+  endfunction
+
+  function automatic logic [TRACKER_DEPTH-1:0] decode(input logic enable, input logic [ID_WIDTH-1:0] index);
+    decode = '0;
+    if (enable) begin
+      decode[index] = 1'b1;
+    end
+  endfunction
+
+  function automatic logic [5:0] count_ones(input logic [TRACKER_DEPTH-1:0] vector);
+    count_ones = '0;
+    for (int index = 0; index < TRACKER_DEPTH; index++) begin
+      count_ones = count_ones + 6'(vector[index]);
+    end
+  endfunction
+
+  // The AR and AW registers still hold a moving access's address in the cycle
+  // of its move.
+  assign read_moving_address = mem_araddr[39:6];
+  assign write_moving_address = mem_awaddr[39:6];
 
   // fixed burst shape
   assign mem_awlen = 8'd3;
@@ -92,94 +139,102 @@ module iocu_mem_port
   assign mem_rready = accepting;
   assign mem_bready = accepting;
 
-  // read address queue
-  // Each tag has at most one read outstanding, so a queue as deep as the tag
-  // space never overflows.
-  logic [READ_QUEUE_DEPTH-1:0][TAG_WIDTH-1:0] read_queue;
-  logic [TAG_WIDTH-1:0]                       read_head;
-  logic [TAG_WIDTH-1:0]                       read_tail;
-  logic [TAG_WIDTH:0]                         read_count;
-  logic                                       read_load;
-  logic [TAG_WIDTH-1:0]                       read_head_tag;
+  // ID pool
+  // At most one access starts in a cycle, a read before a write. Its ID is the
+  // one freed by a last read beat at the pins, else by a write response at the
+  // pins, else the lowest in the pool; a freed ID that is not taken joins the
+  // pool.
+  logic [TRACKER_DEPTH-1:0] pool;
+  logic [ID_WIDTH-1:0]      pool_low;
+  logic                     pool_any;
+  logic                     read_freed;
+  logic                     write_freed;
+  logic                     id_available;
+  logic                     read_wanted;
+  logic                     write_wanted;
+  logic                     read_load;
+  logic                     write_load;
+  logic [ID_WIDTH-1:0]      issue_id;
+  logic                     issuing;
+  logic                     ar_free;
+  logic                     aw_free;
+  logic                     read_to_pool;
+  logic                     write_to_pool;
+  logic                     pool_taken;
 
-  assign read_head_tag = read_queue[read_head];
-  assign read_load = (read_count != '0) && (!mem_arvalid || mem_arready);
+  assign pool_low = lowest_id(pool);
+  assign pool_any = |pool;
+  assign read_freed = mem_rvalid && mem_rlast && accepting;
+  assign write_freed = mem_bvalid && accepting;
+  assign ar_free = !mem_arvalid || mem_arready;
+  assign aw_free = !mem_awvalid || mem_awready;
+  assign id_available = read_freed || write_freed || pool_any;
+  assign issue_id = read_freed ? mem_rid : (write_freed ? mem_bid : pool_low);
 
-  always_ff @(posedge clk) begin
-    if (read_issue_valid) begin
-      read_queue[read_tail] <= read_issue_tag;
-    end
-  end
+  // Only ar_free, aw_free and id_available come from the pins, so that these
+  // paths stay short.
+  assign read_wanted = read_request_valid && read_row_available && !row_pull_waiting;
+  assign write_wanted = write_request_valid && write_command_room;
+  assign read_load = read_wanted && ar_free && id_available;
+  assign write_load = write_wanted && !(read_wanted && ar_free) && aw_free && id_available;
+  assign issuing = read_load || write_load;
+
+  assign read_to_pool = read_freed && !issuing;
+  assign write_to_pool = write_freed && !(issuing && !read_freed);
+  assign pool_taken = issuing && !read_freed && !write_freed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_head <= '0;
-      read_tail <= '0;
-      read_count <= '0;
+      pool <= {TRACKER_DEPTH{1'b1}};
+      entries_in_use <= '0;
+    end else begin
+      pool <= (pool & ~decode(pool_taken, pool_low))
+            | decode(read_to_pool, mem_rid)
+            | decode(write_to_pool, mem_bid);
+      entries_in_use <= 6'(TRACKER_DEPTH) - count_ones(pool);
+    end
+  end
+
+  // AR and AW registers, and the moves into the tracker one cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       mem_arvalid <= 1'b0;
       mem_arid <= '0;
       mem_araddr <= '0;
-    end else begin
-      if (read_issue_valid) begin
-        read_tail <= read_tail + 1'b1;
-      end
-      if (read_load) begin
-        read_head <= read_head + 1'b1;
-      end
-      read_count <= read_count + (TAG_WIDTH + 1)'(read_issue_valid) - (TAG_WIDTH + 1)'(read_load);
-      if (read_load) begin
-        mem_arvalid <= 1'b1;
-        mem_arid <= read_head_tag;
-        mem_araddr <= {entry_address[read_head_tag], 6'd0};
-      end else if (mem_arready) begin
-        mem_arvalid <= 1'b0;
-      end
-    end
-  end
-
-  // write address queue
-  logic [WRITE_QUEUE_DEPTH-1:0][TAG_WIDTH-1:0] write_queue;
-  logic                                        write_head;
-  logic                                        write_tail;
-  logic [1:0]                                  write_count;
-  logic                                        write_load;
-  logic                                        write_push;
-  logic [TAG_WIDTH-1:0]                        write_head_tag;
-
-  assign aw_push_ready = write_count != 2'(WRITE_QUEUE_DEPTH);
-  assign write_push = aw_push_valid && aw_push_ready;
-  assign write_head_tag = write_queue[write_head];
-  assign write_load = (write_count != '0) && (!mem_awvalid || mem_awready);
-
-  always_ff @(posedge clk) begin
-    if (write_push) begin
-      write_queue[write_tail] <= aw_push_tag;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_head <= 1'b0;
-      write_tail <= 1'b0;
-      write_count <= '0;
+      read_moving <= 1'b0;
+      read_moving_slot <= '0;
+      read_moving_id <= '0;
+      read_moving_row <= '0;
       mem_awvalid <= 1'b0;
       mem_awid <= '0;
       mem_awaddr <= '0;
+      write_moving <= 1'b0;
+      write_moving_slot <= '0;
+      write_moving_id <= '0;
     end else begin
-      if (write_push) begin
-        write_tail <= !write_tail;
+      read_moving <= read_load;
+      if (read_load) begin
+        mem_arvalid <= 1'b1;
+        mem_arid <= issue_id;
+        mem_araddr <= {read_request_address, 6'd0};
+        read_moving_slot <= read_request_slot;
+        read_moving_id <= issue_id;
+        read_moving_row <= read_row;
+      end else if (mem_arready) begin
+        mem_arvalid <= 1'b0;
       end
-      if (write_load) begin
-        write_head <= !write_head;
-      end
-      write_count <= write_count + 2'(write_push) - 2'(write_load);
+
+      write_moving <= write_load;
       if (write_load) begin
         mem_awvalid <= 1'b1;
-        mem_awid <= write_head_tag;
-        mem_awaddr <= {entry_address[write_head_tag], 6'd0};
+        mem_awid <= issue_id;
+        mem_awaddr <= {write_request_address, 6'd0};
+        write_moving_slot <= write_request_slot;
+        write_moving_id <= issue_id;
       end else if (mem_awready) begin
         mem_awvalid <= 1'b0;
       end
+
     end
   end
 
@@ -219,7 +274,7 @@ module iocu_mem_port
 
   // read data
   logic                       beat_valid;
-  logic [TAG_WIDTH-1:0]       beat_tag;
+  logic [ID_WIDTH-1:0]        beat_tag;
   logic [DATA_WIDTH-1:0]      beat_data;
   logic [1:0]                 beat_resp;
   logic                       beat_last;
@@ -265,8 +320,10 @@ module iocu_mem_port
     end
   end
 
+  assign beat_done_valid = beat_valid && beat_last;
+  assign beat_done_id = beat_tag;
   assign read_beat_valid = beat_valid;
-  assign read_beat_tag = beat_tag;
+  assign read_beat_row = entry_row[beat_tag];
   assign read_beat_index = beat_count[beat_tag];
   assign read_beat_data = beat_data;
   assign read_beat_last = beat_last;

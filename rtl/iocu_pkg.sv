@@ -3,14 +3,19 @@
 package iocu_pkg;
 
   // sizes
-  // TRACKER_DEPTH may be set from 24 to 32. Tags stay five bits wide.
-  parameter int TRACKER_DEPTH = 26;
+  // TRACKER_DEPTH may be set from 24 to 32. Tags and IDs stay five bits wide.
+  parameter int TRACKER_DEPTH = 24;
   parameter int TAG_WIDTH = 5;
   parameter int CORES = 8;
   parameter int DMA_PORTS = 6;
   parameter int LINE_ADDRESS_WIDTH = 34;
   parameter int DATA_WIDTH = 128;
   parameter int SOURCE_WIDTH = 4;
+  parameter int SNOOP_SLOTS = 16;
+  parameter int SLOT_INDEX_WIDTH = 4;
+  parameter int RETURN_ROWS = 32;
+  parameter int ROW_WIDTH = 5;
+  parameter int ID_WIDTH = 5;
   parameter int INTERVENTION_SLOTS = 16;
   parameter int SLOT_WIDTH = 4;
   parameter int WRITE_ROW_WIDTH = 5;
@@ -22,6 +27,7 @@ package iocu_pkg;
   parameter int CORE_CREDITS = 2;
   parameter int READ_CAP = (TRACKER_DEPTH < 32) ? 3 : 4;
   parameter int WRITE_SLOTS = 5;
+  parameter int GRANT_SLOTS = 4;
   parameter int RESET_CYCLES = 4;
 
   // snoop commands

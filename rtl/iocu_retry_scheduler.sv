@@ -1,8 +1,9 @@
-// Retry scheduler. Every entry that must be snooped again, because it was
-// retried or because it waited behind another entry of its line, is pending
-// here. A retried entry becomes eligible when its backoff of min(4k, BACKOFF_CAP)
-// cycles after the k-th retry has run out, a waiting entry when the tracker has
-// cleared its link, and one eligible entry a cycle is offered to the arbiter.
+// Retry scheduler. Every snoop slot that must be snooped again, because it was
+// retried or because it waited behind another transaction of its line, is
+// pending here. A retried slot becomes eligible when its backoff of min(4k,
+// BACKOFF_CAP) cycles after the k-th retry has run out, a waiting slot when its
+// predecessor has woken it, and one eligible slot a cycle is offered to the
+// arbiter.
 
 module iocu_retry_scheduler
   import iocu_pkg::*;
@@ -14,8 +15,8 @@ module iocu_retry_scheduler
   input  logic [3:0]                retry_limit,
   input  logic [7:0]                backoff_cap,
 
-  // tracker
-  input  logic [TRACKER_DEPTH-1:0]  waiting,
+  // snoop slots
+  input  logic [SNOOP_SLOTS-1:0]  waiting,
   input  logic                      allocate_valid,
   input  logic [TAG_WIDTH-1:0]      allocate_tag,
   input  logic                      allocate_waiting,
@@ -31,7 +32,7 @@ module iocu_retry_scheduler
   output logic [TAG_WIDTH-1:0]      reentry_tag,
 
   // combiner
-  output logic [TRACKER_DEPTH-1:0]  retry_exhausted
+  output logic [SNOOP_SLOTS-1:0]  retry_exhausted
 );
 
   // Every retry, counted or not, lengthens the backoff, so the wait after the
@@ -40,35 +41,35 @@ module iocu_retry_scheduler
   localparam int TOTAL_WIDTH = 7;
   localparam logic [TOTAL_WIDTH-1:0] TOTAL_MAXIMUM = 7'd64;
 
-  logic [TRACKER_DEPTH-1:0]                   pending;
-  logic [TRACKER_DEPTH-1:0][3:0]              counted_retries;
-  logic [TRACKER_DEPTH-1:0][TOTAL_WIDTH-1:0]  total_retries;
-  logic [TRACKER_DEPTH-1:0][7:0]              backoff;
-  logic [TAG_WIDTH-1:0]                       pointer;
+  logic [SNOOP_SLOTS-1:0]                   pending;
+  logic [SNOOP_SLOTS-1:0][3:0]              counted_retries;
+  logic [SNOOP_SLOTS-1:0][TOTAL_WIDTH-1:0]  total_retries;
+  logic [SNOOP_SLOTS-1:0][7:0]              backoff;
+  logic [SLOT_INDEX_WIDTH-1:0]                pointer;
 
-  function automatic logic [TAG_WIDTH-1:0] lowest_set(input logic [TRACKER_DEPTH-1:0] vector);
+  function automatic logic [SLOT_INDEX_WIDTH-1:0] lowest_set(input logic [SNOOP_SLOTS-1:0] vector);
     lowest_set = '0;
-    for (int index = TRACKER_DEPTH - 1; index >= 0; index--) begin
+    for (int index = SNOOP_SLOTS - 1; index >= 0; index--) begin
       if (vector[index]) begin
-        lowest_set = TAG_WIDTH'(index);
+        lowest_set = SLOT_INDEX_WIDTH'(index);
       end
     end
   endfunction
 
   // eligibility
-  logic [TRACKER_DEPTH-1:0] eligible;
-  logic [TRACKER_DEPTH-1:0] eligible_upper;
-  logic [TAG_WIDTH-1:0]     pick;
+  logic [SNOOP_SLOTS-1:0] eligible;
+  logic [SNOOP_SLOTS-1:0] eligible_upper;
+  logic [SLOT_INDEX_WIDTH-1:0] pick;
   logic                     pick_valid;
 
   always_comb begin
-    for (int entry = 0; entry < TRACKER_DEPTH; entry++) begin
+    for (int entry = 0; entry < SNOOP_SLOTS; entry++) begin
       eligible[entry] = pending[entry] && !waiting[entry] && (backoff[entry] == 8'd0);
       retry_exhausted[entry] = counted_retries[entry] >= retry_limit;
     end
   end
 
-  assign eligible_upper = eligible & ({TRACKER_DEPTH{1'b1}} << pointer);
+  assign eligible_upper = eligible & ({SNOOP_SLOTS{1'b1}} << pointer);
   assign pick = (|eligible_upper) ? lowest_set(eligible_upper) : lowest_set(eligible);
   assign pick_valid = |eligible;
 
@@ -79,7 +80,7 @@ module iocu_retry_scheduler
   logic                   retried;
 
   assign retried = response_valid && (response_kind == RESULT_RETRY);
-  assign next_total = (total_retries[response_tag] == TOTAL_MAXIMUM) ? TOTAL_MAXIMUM : total_retries[response_tag] + 1'b1;
+  assign next_total = (total_retries[response_tag[SLOT_INDEX_WIDTH-1:0]] == TOTAL_MAXIMUM) ? TOTAL_MAXIMUM : total_retries[response_tag[SLOT_INDEX_WIDTH-1:0]] + 1'b1;
   assign scaled_backoff = {next_total, 2'b00};
   assign retry_backoff = (scaled_backoff > (TOTAL_WIDTH + 2)'(backoff_cap)) ? backoff_cap : scaled_backoff[7:0];
 
@@ -93,7 +94,7 @@ module iocu_retry_scheduler
       reentry_valid <= 1'b0;
       reentry_tag <= '0;
     end else begin
-      for (int entry = 0; entry < TRACKER_DEPTH; entry++) begin
+      for (int entry = 0; entry < SNOOP_SLOTS; entry++) begin
         if (backoff[entry] != 8'd0) begin
           backoff[entry] <= backoff[entry] - 1'b1;
         end
@@ -103,25 +104,25 @@ module iocu_retry_scheduler
       // leaves the pending set as it is offered.
       reentry_valid <= pick_valid;
       if (pick_valid) begin
-        reentry_tag <= pick;
+        reentry_tag <= TAG_WIDTH'(pick);
         pending[pick] <= 1'b0;
         pointer <= pick + 1'b1;
       end
 
       if (retried) begin
-        pending[response_tag] <= 1'b1;
-        total_retries[response_tag] <= next_total;
-        backoff[response_tag] <= retry_backoff;
-        if (response_counted && (counted_retries[response_tag] != 4'hF)) begin
-          counted_retries[response_tag] <= counted_retries[response_tag] + 1'b1;
+        pending[response_tag[SLOT_INDEX_WIDTH-1:0]] <= 1'b1;
+        total_retries[response_tag[SLOT_INDEX_WIDTH-1:0]] <= next_total;
+        backoff[response_tag[SLOT_INDEX_WIDTH-1:0]] <= retry_backoff;
+        if (response_counted && (counted_retries[response_tag[SLOT_INDEX_WIDTH-1:0]] != 4'hF)) begin
+          counted_retries[response_tag[SLOT_INDEX_WIDTH-1:0]] <= counted_retries[response_tag[SLOT_INDEX_WIDTH-1:0]] + 1'b1;
         end
       end
 
       if (allocate_valid) begin
-        pending[allocate_tag] <= allocate_waiting;
-        counted_retries[allocate_tag] <= '0;
-        total_retries[allocate_tag] <= '0;
-        backoff[allocate_tag] <= '0;
+        pending[allocate_tag[SLOT_INDEX_WIDTH-1:0]] <= allocate_waiting;
+        counted_retries[allocate_tag[SLOT_INDEX_WIDTH-1:0]] <= '0;
+        total_retries[allocate_tag[SLOT_INDEX_WIDTH-1:0]] <= '0;
+        backoff[allocate_tag[SLOT_INDEX_WIDTH-1:0]] <= '0;
       end
     end
   end

@@ -21,7 +21,7 @@ module iocu_snoop_combiner
   input  logic [CORES-1:0][1:0]         core_snoop_response,
 
   // retry limit and intervention slots
-  input  logic [TRACKER_DEPTH-1:0]      retry_exhausted,
+  input  logic [SNOOP_SLOTS-1:0]        retry_exhausted,
   input  logic                          slot_available,
   input  logic [SLOT_WIDTH-1:0]         free_slot,
   output logic                          slot_allocate,
@@ -60,7 +60,7 @@ module iocu_snoop_combiner
     window_tag <= {window_tag[SNOOP_WINDOW-1:0], snoop_tag};
     window_command <= {window_command[SNOOP_WINDOW-1:0], snoop_command};
     window_source <= {window_source[SNOOP_WINDOW-1:0], snoop_source};
-    window_exhausted <= retry_exhausted[window_tag[SNOOP_WINDOW-1]];
+    window_exhausted <= retry_exhausted[window_tag[SNOOP_WINDOW-1][SLOT_INDEX_WIDTH-1:0]];
   end
 
   // responses registered at the end of cycle t + SNOOP_WINDOW
