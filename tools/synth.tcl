@@ -1,7 +1,9 @@
 # Synthesis of iocu at the slow corner: gatesyn tools/synth.tcl [extra sources]
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-set out $root/build/synth
+# outputs under the build folder that make passes (IOCU_BUILD), build/ otherwise
+set build [expr {[info exists ::env(IOCU_BUILD)] ? $::env(IOCU_BUILD) : "$root/build"}]
+set out $build/synth
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 set cells $platform/lib/NLDM
 file mkdir $out
