@@ -81,6 +81,10 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_pre.tcl
+# Hold once more on the extracted layout, with the same margin; the flow
+# drops HOLD_SLACK_MARGIN from the routing stage's variables
+export POST_DETAIL_ROUTE_TCL   = $(DESIGN_DIR)/route_post.tcl
+export IOCU_ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Final
 # The fakeregfile masters have no layout

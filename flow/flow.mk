@@ -25,8 +25,8 @@ FLOW = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(FLOW_SDC) SRAM_VIEWS=$(SRAM_VIEWS) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place check check-floorplan check-floorplan-fails layout-image placed-netlist \
-  cts route final gds clock-report
+.PHONY: synth floorplan place check check-floorplan check-floorplan-fails layout-image congestion-image \
+  placed-netlist cts route final gds clock-report
 
 synth: $(NETLIST)
 
@@ -47,7 +47,7 @@ $(RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 # dates alone never restart a stage.
 FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_SDC) $(IOCU_ROOT)/flow/config.mk $(IOCU_ROOT)/flow/floorplan.tcl \
   $(IOCU_ROOT)/flow/macros.tcl $(IOCU_ROOT)/flow/pins.tcl $(IOCU_ROOT)/flow/pdn.tcl \
-  $(IOCU_ROOT)/flow/tapcell.tcl $(IOCU_ROOT)/flow/scan_swap.tcl
+  $(IOCU_ROOT)/flow/tapcell.tcl $(IOCU_ROOT)/flow/clock_root.tcl $(IOCU_ROOT)/flow/scan_swap.tcl
 PLACE_INPUTS = $(wildcard $(IOCU_ROOT)/flow/scan_groups.tcl $(IOCU_ROOT)/flow/scan_stitch.tcl)
 
 define stage_inputs
@@ -76,7 +76,7 @@ place: floorplan $(FLOW_WORK)/place.inputs
 # Clock tree, routing and the final stage
 CTS_INPUTS   = $(IOCU_ROOT)/flow/cts_pre.tcl $(IOCU_ROOT)/flow/cts_post.tcl $(IOCU_ROOT)/flow/modes.tcl \
   $(IOCU_ROOT)/flow/config.mk $(IOCU_ROOT)/constraints/func.sdc $(IOCU_ROOT)/constraints/shift.sdc
-ROUTE_INPUTS = $(IOCU_ROOT)/flow/route_pre.tcl
+ROUTE_INPUTS = $(IOCU_ROOT)/flow/route_pre.tcl $(IOCU_ROOT)/flow/route_post.tcl
 FINAL_INPUTS = $(IOCU_ROOT)/flow/final_pre.tcl
 
 $(eval $(call stage_inputs,cts,$(CTS_INPUTS),4_ 5_ 6_))
@@ -124,7 +124,7 @@ check-floorplan:
 check-floorplan-fails:
 	mkdir -p $(FLOW_WORK)/tests
 	PLACED_DEF=$(RESULTS)/3_place.def BAD_DEF=$(FLOW_WORK)/tests/pin_on_wrong_edge.def FLOW_HOME=$(FLOW_HOME) \
-	  $(VIEWER_EXE) -exit -no_init -no_splash $(IOCU_ROOT)/tests/move_pin.tcl > $(FLOW_WORK)/tests/move_pin.log
+	  $(VIEWER_EXE) -exit -no_init -no_splash $(IOCU_ROOT)/tests/cases/move_pin.tcl > $(FLOW_WORK)/tests/move_pin.log
 	! PLACED_DEF=$(FLOW_WORK)/tests/pin_on_wrong_edge.def FLOW_CONFIG=$(IOCU_ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
 	  $(VIEWER_EXE) -exit -no_init -no_splash -threads $(FLOW_CORES) $(IOCU_ROOT)/scripts/check_floorplan.tcl
 
@@ -137,6 +137,18 @@ layout-image:
 	PLACED_DEF=$(RESULTS)/$(LAYOUT_STAGE).def FLOW_HOME=$(FLOW_HOME) IMAGE=$(FLOW_WORK)/images/$(LAYOUT_IMAGE).png \
 	  QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -exit -no_init -no_splash $(IOCU_ROOT)/scripts/layout_image.tcl
 	convert $(FLOW_WORK)/images/$(LAYOUT_IMAGE).png -resize 600x -colors 16 PNG8:$(IOCU_ROOT)/doc/images/$(LAYOUT_IMAGE).png
+
+# Global-route congestion of the routed stage as a small picture
+# (CONGESTION_IMAGE names it in doc/images), with the fullest edges in the log
+CONGESTION_IMAGE ?= congestion
+
+congestion-image:
+	mkdir -p $(FLOW_WORK)/images
+	$(FLOW) run RUN_SCRIPT=$(IOCU_ROOT)/scripts/congestion_image.tcl RUN_LOG_NAME_STEM=5_congestion \
+	  CONGESTION_ODB=$(RESULTS)/5_1_grt.odb ROUTE_GUIDE=$(RESULTS)/route.guide \
+	  CONGESTION_PPM=$(FLOW_WORK)/images/$(CONGESTION_IMAGE).ppm
+	convert $(FLOW_WORK)/images/$(CONGESTION_IMAGE).ppm -filter point -resize 600x -colors 16 \
+	  PNG8:$(IOCU_ROOT)/doc/images/$(CONGESTION_IMAGE).png
 
 # the last netlist of this flow, for the equivalence check against the RTL
 PLACED_NETLIST = $(IOCU_BUILD)/equivalence_place/net/iocu.v
@@ -152,13 +164,14 @@ placed-netlist:
 SCAN_STAGE  ?= 3_place
 SCAN_VIEW    = $(RESULTS)/scan_chains.txt
 SCAN_WORK    = $(FLOW_WORK)/scan
-SIM_CELLS    = tests/netlist_cells.f
+SIM_CELLS    = tests/cases/netlist_cells.f
 RTL_SOURCES  = rtl/iocu_pkg.sv $(filter-out rtl/iocu_pkg.sv,$(patsubst $(IOCU_ROOT)/%,%,$(wildcard $(IOCU_ROOT)/rtl/*.sv)))
 # The kit has behavioural models of its RVT cells only; the other threshold
 # voltages have the same logic, so simulation copies of a netlist use RVT.
 RVT_ONLY     = sed -E 's/(_ASAP7_75t_)(SL|L)\b/\1R/g'
 
-.PHONY: scan check-scan check-scan-fails shift-netlist shift-sim shift-sim-fails xsim xsim-fails xsim-layout check-stagger
+.PHONY: scan check-scan check-scan-fails shift-netlist shift-sim shift-sim-fails xsim xsim-fails xsim-layout check-stagger \
+  check-stagger-fails
 
 scan: place
 	grep -E '^(summary|group)' $(SCAN_VIEW)
@@ -171,7 +184,7 @@ check-scan:
 check-scan-fails:
 	mkdir -p $(SCAN_WORK)
 	PLACED_DEF=$(RESULTS)/$(SCAN_STAGE).def BAD_DEF=$(SCAN_WORK)/flop_on_wrong_root.def FLOW_HOME=$(FLOW_HOME) \
-	  $(VIEWER_EXE) -exit -no_init -no_splash $(IOCU_ROOT)/tests/move_scan_flop.tcl > $(SCAN_WORK)/move_scan_flop.log
+	  $(VIEWER_EXE) -exit -no_init -no_splash $(IOCU_ROOT)/tests/cases/move_scan_flop.tcl > $(SCAN_WORK)/move_scan_flop.log
 	! SCAN_DEF=$(SCAN_WORK)/flop_on_wrong_root.def SCAN_CHAINS=$(SCAN_VIEW) FLOW_HOME=$(FLOW_HOME) \
 	  $(VIEWER_EXE) -exit -no_init -no_splash -threads $(FLOW_CORES) $(IOCU_ROOT)/scripts/check_scan.tcl
 
@@ -188,18 +201,18 @@ shift-netlist:
 # Shift through all 24 chains of the netlist at once
 shift-sim: shift-netlist $(SCAN_WORK)/chain_lengths.txt
 	$(call simulate_netlist,scan_shift_tb,$(SCAN_WORK)/shift_$(SCAN_STAGE).log,-f $(SIM_CELLS) \
-	  $(SCAN_WORK)/iocu_$(SCAN_STAGE)_rvt.v tests/scan_shift_tb.sv +chains=$(SCAN_WORK)/chain_lengths.txt) \
+	  $(SCAN_WORK)/iocu_$(SCAN_STAGE)_rvt.v tests/cases/scan_shift_tb.sv +chains=$(SCAN_WORK)/chain_lengths.txt) \
 	  || { grep -E 'CHAIN|SHIFT|rror' $(SCAN_WORK)/shift_$(SCAN_STAGE).log | grep -v 'PASS ('; exit 1; }
 	grep -E '^(CHAIN|SHIFT)' $(SCAN_WORK)/shift_$(SCAN_STAGE).log
 
 # The shift simulation must reject a netlist with two links of a chain swapped
 shift-sim-fails: $(SCAN_WORK)/chain_lengths.txt
 	PLACED_DEF=$(RESULTS)/$(SCAN_STAGE).def SCAN_CHAINS=$(SCAN_VIEW) BAD_NETLIST=$(SCAN_WORK)/iocu_swapped_links.v \
-	  FLOW_HOME=$(FLOW_HOME) $(VIEWER_EXE) -exit -no_init -no_splash $(IOCU_ROOT)/tests/swap_scan_links.tcl \
+	  FLOW_HOME=$(FLOW_HOME) $(VIEWER_EXE) -exit -no_init -no_splash $(IOCU_ROOT)/tests/cases/swap_scan_links.tcl \
 	  > $(SCAN_WORK)/swap_scan_links.log
 	$(RVT_ONLY) $(SCAN_WORK)/iocu_swapped_links.v > $(SCAN_WORK)/iocu_swapped_links_rvt.v
 	! $(call simulate_netlist,scan_shift_tb,$(SCAN_WORK)/shift_swapped_links.log,-f $(SIM_CELLS) \
-	  $(SCAN_WORK)/iocu_swapped_links_rvt.v tests/scan_shift_tb.sv +chains=$(SCAN_WORK)/chain_lengths.txt)
+	  $(SCAN_WORK)/iocu_swapped_links_rvt.v tests/cases/scan_shift_tb.sv +chains=$(SCAN_WORK)/chain_lengths.txt)
 	grep -E 'FAIL' $(SCAN_WORK)/shift_swapped_links.log
 
 # Control outputs known after reset, on the RTL and the synthesized netlist
@@ -207,11 +220,11 @@ XSIM_WORK = $(FLOW_WORK)/xsim
 
 xsim: $(NETLIST)
 	mkdir -p $(XSIM_WORK)
-	$(call simulate,reset_x_tb,$(XSIM_WORK)/rtl.log,-f tb/models/models.f $(RTL_SOURCES) tests/reset_x_tb.sv) \
+	$(call simulate,reset_x_tb,$(XSIM_WORK)/rtl.log,-f tb/models/models.f $(RTL_SOURCES) tests/cases/reset_x_tb.sv) \
 	  || { grep -E 'X on|RESET|rror' $(XSIM_WORK)/rtl.log; exit 1; }
 	grep 'RESET X' $(XSIM_WORK)/rtl.log
 	$(RVT_ONLY) $(NETLIST) > $(XSIM_WORK)/iocu_synth_rvt.v
-	$(call simulate_netlist,reset_x_tb,$(XSIM_WORK)/netlist.log,-f $(SIM_CELLS) $(XSIM_WORK)/iocu_synth_rvt.v tests/reset_x_tb.sv) \
+	$(call simulate_netlist,reset_x_tb,$(XSIM_WORK)/netlist.log,-f $(SIM_CELLS) $(XSIM_WORK)/iocu_synth_rvt.v tests/cases/reset_x_tb.sv) \
 	  || { grep -E 'X on|RESET|rror' $(XSIM_WORK)/netlist.log; exit 1; }
 	grep 'RESET X' $(XSIM_WORK)/netlist.log
 
@@ -220,7 +233,7 @@ xsim: $(NETLIST)
 xsim-layout: shift-netlist
 	mkdir -p $(XSIM_WORK)
 	$(call simulate_netlist,reset_x_tb,$(XSIM_WORK)/$(SCAN_STAGE).log,-f $(SIM_CELLS) \
-	  $(SCAN_WORK)/iocu_$(SCAN_STAGE)_rvt.v tests/reset_x_tb.sv) \
+	  $(SCAN_WORK)/iocu_$(SCAN_STAGE)_rvt.v tests/cases/reset_x_tb.sv) \
 	  || { grep -E 'X on|RESET|rror' $(XSIM_WORK)/$(SCAN_STAGE).log; exit 1; }
 	grep 'RESET X' $(XSIM_WORK)/$(SCAN_STAGE).log
 
@@ -228,17 +241,31 @@ xsim-layout: shift-netlist
 xsim-fails: $(NETLIST)
 	mkdir -p $(XSIM_WORK)
 	$(RVT_ONLY) $(NETLIST) > $(XSIM_WORK)/iocu_synth_rvt.v
-	python3 $(IOCU_ROOT)/tests/remove_reset.py $(XSIM_WORK)/iocu_synth_rvt.v $(XSIM_WORK)/iocu_no_reset.v 'u_tracker.snoop_valid$$_DFF_P_'
-	! $(call simulate_netlist,reset_x_tb,$(XSIM_WORK)/no_reset.log,-f $(SIM_CELLS) $(XSIM_WORK)/iocu_no_reset.v tests/reset_x_tb.sv)
+	python3 $(IOCU_ROOT)/tests/cases/remove_reset.py $(XSIM_WORK)/iocu_synth_rvt.v $(XSIM_WORK)/iocu_no_reset.v 'u_snoop_slots.snoop_valid$$_DFF_P_'
+	! $(call simulate_netlist,reset_x_tb,$(XSIM_WORK)/no_reset.log,-f $(SIM_CELLS) $(XSIM_WORK)/iocu_no_reset.v tests/cases/reset_x_tb.sv)
 	grep -E 'X on|RESET' $(XSIM_WORK)/no_reset.log
-# Shift-edge stagger at both corners, on a database with its clock tree
+# Shift-edge stagger at both corners, on a database with its clock tree; the
+# final layout is timed on its extracted parasitics
 STAGGER_STAGE ?= 4_cts
+STAGGER_SPEF   = $(if $(filter 6_final,$(STAGGER_STAGE)),$(RESULTS)/6_final.spef)
 
 check-stagger:
-	$(FLOW) run RUN_SCRIPT=$(IOCU_ROOT)/scripts/check_stagger.tcl RUN_LOG_NAME_STEM=stagger_slow \
-	  STAGGER_CORNER=slow STAGGER_DEF=$(RESULTS)/$(STAGGER_STAGE).def SHIFT_SDC=$(IOCU_ROOT)/constraints/shift.sdc
-	$(FLOW) run RUN_SCRIPT=$(IOCU_ROOT)/scripts/check_stagger.tcl RUN_LOG_NAME_STEM=stagger_fast \
-	  STAGGER_CORNER=fast STAGGER_DEF=$(RESULTS)/$(STAGGER_STAGE).def SHIFT_SDC=$(IOCU_ROOT)/constraints/shift.sdc
+	$(foreach corner,slow fast,\
+	  $(FLOW) run RUN_SCRIPT=$(IOCU_ROOT)/scripts/check_stagger.tcl RUN_LOG_NAME_STEM=stagger_$(corner) \
+	    STAGGER_CORNER=$(corner) STAGGER_DEF=$(RESULTS)/$(STAGGER_STAGE).def STAGGER_SPEF=$(STAGGER_SPEF) \
+	    SHIFT_SDC=$(IOCU_ROOT)/constraints/shift.sdc &&) true
+
+# The stagger check must reject a layout whose group 1 root shares group 0's
+# tap, and a named SPEF that is missing
+check-stagger-fails:
+	mkdir -p $(SCAN_WORK)
+	STAGGER_DEF=$(RESULTS)/$(STAGGER_STAGE).def BAD_DEF=$(SCAN_WORK)/short_stagger.def FLOW_HOME=$(FLOW_HOME) \
+	  $(VIEWER_EXE) -exit -no_init -no_splash $(IOCU_ROOT)/tests/cases/short_stagger.tcl > $(SCAN_WORK)/short_stagger.log
+	! $(FLOW) run RUN_SCRIPT=$(IOCU_ROOT)/scripts/check_stagger.tcl RUN_LOG_NAME_STEM=stagger_short \
+	  STAGGER_CORNER=fast STAGGER_DEF=$(SCAN_WORK)/short_stagger.def SHIFT_SDC=$(IOCU_ROOT)/constraints/shift.sdc
+	! $(FLOW) run RUN_SCRIPT=$(IOCU_ROOT)/scripts/check_stagger.tcl RUN_LOG_NAME_STEM=stagger_no_spef \
+	  STAGGER_CORNER=fast STAGGER_DEF=$(RESULTS)/$(STAGGER_STAGE).def STAGGER_SPEF=$(SCAN_WORK)/missing.spef \
+	  SHIFT_SDC=$(IOCU_ROOT)/constraints/shift.sdc
 # ---- end of scan ----
 
 # ---- hand-off views ----

@@ -39,16 +39,21 @@ proc sram_pair {master patterns} {
 # Positions go on the site and row grid; place_macro then puts the pins on
 # their M4 tracks.
 #
-# The pins are 24 nm squares at the macro's edge. Where an M5 track passes
-# within about 8 nm of their centres, the router drops its via onto the pin and
-# the M4 landing reaches into the macro's obstruction and supply bars (up to
-# 800 violations at one pair). So the pair takes the site nearest its place at
-# which both pin columns stay at least 16 nm from every M5 track.
+# The pins are 24 nm squares at the macro's edge, in line with the macro's M4
+# supply bars. How the router reaches them depends on where the M5 tracks
+# pass, counted inward from a pin column's centre. On the routed layouts of
+# this netlist a western (R0) column was clean with the nearest inward track
+# 24 or 36 nm away and left 145 violations at 12 nm; an eastern (MY) column
+# was clean at 34 nm, left 9 at 28, about 120 at 16 and 314 at 40. Mirroring
+# moves the eastern pins 8 nm against the western ones on the 48 nm grid, so
+# the eastern macro stands a few sites off its neighbour where that is needed.
+# The pair takes the nearest site and smallest gap with the western track 24
+# to 36 nm in and the eastern one 30 to 36 nm in.
 proc place_pair {pair centre_x bottom_y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[lindex $pair 0] getMaster]
-  set width [expr {double([$master getWidth]) / $dbu}]
+  set width [$master getWidth]
 
   # Pin column offset from the west edge of an unmirrored macro, in dbu
   set pin_offset 0
@@ -65,23 +70,34 @@ proc place_pair {pair centre_x bottom_y} {
   set track_step [expr {[lindex $track_x 1] - [lindex $track_x 0]}]
 
   set site 54
-  set nearest [expr {round(($centre_x - $width) * $dbu / $site)}]
-  foreach shift {0 1 -1 2 -2 3 -3 4 -4} {
-    set west [expr {($nearest + $shift) * $site}]
-    set clearance $track_step
-    foreach pin_x [list [expr {$west + $pin_offset}] [expr {$west + 2 * [$master getWidth] - $pin_offset}]] {
-      set phase [expr {($pin_x - $track_origin) % $track_step}]
-      set clearance [expr {min($clearance, $phase, $track_step - $phase)}]
+  set nearest [expr {round(($centre_x * $dbu - $width) / $site)}]
+  set found 0
+  foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    foreach gap {0 1 2 3 4 5 6 7} {
+      set west [expr {($nearest + $shift) * $site}]
+      set east [expr {$west + $width + $gap * $site}]
+
+      # the western pins look west, so inward is east; the eastern ones the other way
+      set phase [expr {($west + $pin_offset - $track_origin) % $track_step}]
+      set inward_west [expr {($track_step - $phase) % $track_step}]
+      set inward_east [expr {($east + $width - $pin_offset - $track_origin) % $track_step}]
+      if {$inward_west >= 24 && $inward_west <= 36 && $inward_east >= 30 && $inward_east <= 36} {
+        set found 1
+        break
+      }
     }
-    if {$clearance >= 16} {
+    if {$found} {
       break
     }
   }
-  set west_x [expr {double($west) / $dbu}]
+  if {!$found} {
+    utl::error FLW 903 "No site near [[lindex $pair 0] getName] keeps the M5 tracks off its pins"
+  }
   set bottom_y [expr {floor($bottom_y / 0.27 + 1e-6) * 0.27}]
-  place_macro -macro_name [[lindex $pair 0] getName] -location [list $west_x $bottom_y] -orientation R0
-  place_macro -macro_name [[lindex $pair 1] getName] \
-    -location [list [expr {$west_x + $width}] $bottom_y] -orientation MY
+  place_macro -macro_name [[lindex $pair 0] getName] -location [list [expr {double($west) / $dbu}] $bottom_y] \
+    -orientation R0
+  place_macro -macro_name [[lindex $pair 1] getName] -location [list [expr {double($east) / $dbu}] $bottom_y] \
+    -orientation MY
   foreach inst $pair {
     $inst setPlacementStatus FIRM
   }
@@ -98,9 +114,16 @@ set write_data [sram_pair fakeregfile_128x64 {*u_buffer_* *write*}]
 set read_return [sram_pair fakeregfile_128x64 {*u_return_* *read*}]
 
 # Intervention lines under the north edge, in its middle, where the eight
-# core data buses, the 8:1 mux and the snoop combiner meet
+# core data buses, the 8:1 mux and the snoop combiner meet.
+# The pair stands 40 rows below the core's north edge. Flush with it, the
+# shared cbus_ outputs above the pair and the core data that crosses to the
+# far half could pass only on M6 over the macros and in the core margin, and
+# run r06 overflowed M6 there. The channel is narrower than 14 um, so the
+# narrow-channel rule below keeps the placer's cells out of it and leaves it
+# to the router on M2 to M7.
+set north_channel 10.8
 place_pair $intervention [expr {$core_llx + 0.5 * $core_width}] \
-  [expr {$core_ury - [pair_height $intervention]}]
+  [expr {$core_ury - $north_channel - [pair_height $intervention]}]
 
 # Attributes and byte masks in the middle of the die with the tracker, below
 # the combiner
@@ -108,8 +131,19 @@ set attribute_y [expr {$core_lly + 0.45 * $core_height - 0.5 * [pair_height $att
 place_pair $attribute [expr {$core_llx + 0.5 * $core_width}] $attribute_y
 
 # Write data toward the south-east, between the DMA ports that fill it and
-# the memory port that drains it
-place_pair $write_data [expr {$core_llx + 0.64 * $core_width}] $core_lly
+# the memory port that drains it. The pair is centred on the boundary between
+# the pins of DMA ports 2 and 3, which pins.tcl shares out by port size. In
+# the middle of port 2's pins it split that port's logic, whose wires then
+# crossed the pair on M6 and overflowed it.
+set south_ports {}
+foreach port {0 1 2 3} {
+  lappend south_ports [llength [get_ports -quiet dma${port}_*]]
+}
+set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
+set pin_corner 3.0
+set port_boundary [expr {$pin_corner + ($die_width - 2 * $pin_corner) \
+  * [tcl::mathop::+ {*}[lrange $south_ports 0 2]] / [tcl::mathop::+ {*}$south_ports]}]
+place_pair $write_data $port_boundary $core_lly
 
 # Read return toward the east middle, between the memory port and the DMA
 # read return and fill bus; the gap to the east edge holds the memory port
@@ -138,9 +172,11 @@ set channel [odb::dbBlockage_create $block \
   [expr {round(($core_llx + 0.65 * $core_width) * $dbu)}] [expr {round(($channel_y + 2.7) * $dbu)}]]
 $channel setSoft
 
-# Narrow channels: rows under 14 um between two keep-outs, or between a
-# keep-out and the core edge, get no taps and only congest, so they are
-# blocked outright
+# Narrow channels under 14 um between two keep-outs, or between a keep-out
+# and the core edge, only congest when the placer fills them. Rows cut short
+# between keep-outs side by side get no taps, so those are blocked outright.
+# Rows above or below a macro run on past it and hold taps, so there the
+# blockage is soft: the placer keeps its cells out and the taps stay.
 set narrow 14.0
 set edges [list \
   [list [expr {$core_llx - 1}] $core_lly $core_llx $core_ury] \
@@ -154,6 +190,7 @@ for {set i 0} {$i < [llength $keepouts]} {incr i} {
   for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
     lassign [lindex $boxes $j] bx0 by0 bx1 by1
     set gap {}
+    set soft 0
     if {$ay0 < $by1 && $by0 < $ay1} {
       # side by side
       set y0 [expr {max($ay0, $by0)}]
@@ -165,6 +202,7 @@ for {set i 0} {$i < [llength $keepouts]} {incr i} {
       }
     } elseif {$ax0 < $bx1 && $bx0 < $ax1} {
       # one above the other
+      set soft 1
       set x0 [expr {max($ax0, $bx0)}]
       set x1 [expr {min($ax1, $bx1)}]
       if {$by0 >= $ay1 && $by0 - $ay1 > 0 && $by0 - $ay1 < $narrow} {
@@ -175,10 +213,24 @@ for {set i 0} {$i < [llength $keepouts]} {incr i} {
     }
     if {$gap ne {}} {
       lassign $gap x0 y0 x1 y1
-      odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+      set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+      if {$soft} {
+        $blockage setSoft
+      }
       incr blocked
     }
   }
 }
+
+# Pin escape along the north edge
+# The coherent bus brings about 1,550 pins to the north edge, eight to the
+# micron, on M5 and M7. Most turn onto M4 and M6 in the first rows below the
+# edge, where the cores' data registers also gather, so 10 rows there are
+# kept free of the placer's cells.
+set escape [odb::dbBlockage_create $block \
+  [expr {round($core_llx * $dbu)}] [expr {round(($core_ury - 2.7) * $dbu)}] \
+  [expr {round($core_urx * $dbu)}] [expr {round($core_ury * $dbu)}]]
+$escape setSoft
+
 puts "Macros: [llength $keepouts] pairs placed, $blocked narrow channels blocked"

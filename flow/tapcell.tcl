@@ -7,3 +7,6 @@ tapcell \
   -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) \
   -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+
+# Clock root, on rows that now hold their taps
+source [file join [file dirname [info script]] clock_root.tcl]

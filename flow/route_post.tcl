@@ -1,0 +1,38 @@
+# After detailed routing: hold repaired once more on the extracted layout
+#
+# The global-route estimate gives wires more delay than extraction, on data
+# and clock branches alike, and the two sides of a hold check do not lose it
+# equally. On the coherent bus inputs at FF hold lost up to 13 ps between the
+# flow's estimate and the extracted layout (run r08), against 4 ps on paths
+# between registers. Hold is therefore repaired again on extracted
+# parasitics, with the flow's margin, and the new cells are placed and routed
+# incrementally.
+
+# Extracted parasitics reach the timer only through a SPEF, one read for each
+# corner. The constraints are read after it, as sign-off reads them: the port
+# budgets count from the mean clock arrival, whose reference pin is chosen
+# when the constraints are read.
+proc read_extracted {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+define_process_corner -ext_model_index 0 X
+set spef $::env(OBJECTS_DIR)/5_2_route_hold.spef
+read_extracted $spef
+source $::env(IOCU_FLOW_DIR)/modes.tcl
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(IOCU_ROUTED_HOLD_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# The router goes on from the wires that the edits left
+detailed_route {*}$::all_args
+
+read_extracted $spef
+iocu_report_scenes
