@@ -69,6 +69,72 @@ signoff: final
 	$(SIGNOFF) run signoff/iocu_shift.toml --only power,ir -j 8 --out $(IOCU_BUILD)/signoff/iocu_shift
 	$(MAKE) check-floorplan FLOORPLAN_STAGE=6_final
 	$(MAKE) check-scan shift-sim xsim-layout SCAN_STAGE=6_final
-	$(MAKE) check-stagger STAGGER_STAGE=6_final
+	$(MAKE) check-stagger check-stagger-fails STAGGER_STAGE=6_final
 	$(MAKE) clock-report CLOCK_STAGE=6_final
+	$(MAKE) equivalence-final
 	$(MAKE) handoff
+	$(MAKE) -k check-views
+
+# ---- checks of the hand-off views ----
+# The LEF against the final DEF, and the Liberty model of each sign-off corner
+# against the flat block's port slacks. Both read build/handoff as written.
+VIEWS_CHECK   = $(IOCU_BUILD)/views_check
+STA_EXE      ?= sta
+VIEWS_STA     = $(STA_EXE) -no_init -no_splash -threads 4 -exit
+MODEL_CORNERS = SS FF
+CELL_LIBRARY  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+# the platform's cell libraries of a corner at every threshold voltage, and
+# the SRAM views
+CELL_LIBS     = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
+  SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz
+views_libs    = $(foreach vt,R L SL,$(foreach lib,$(CELL_LIBS),$(CELL_LIBRARY)/asap7sc7p5t_$(subst %,$(vt)VT_$(1),$(lib))))\
+  $(wildcard $(SRAM_VIEWS)/*_$(1).lib)
+# the library of the constraints' driving cell
+driver_lib    = $(CELL_LIBRARY)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+check_lef     = FINAL_DEF=$(RESULTS)/6_final.def BLOCK_LEF=$(1) FLOW_HOME=$(FLOW_HOME) \
+  $(VIEWER_EXE) -exit -no_init -no_splash -threads 4 $(IOCU_ROOT)/scripts/check_lef.tcl
+check_model   = MODEL_CORNER=$(1) MODEL_LIBS='$(call driver_lib,$(1))' MODEL_LIB=$(2) \
+  MODEL_NETLIST=$(HANDOFF)/iocu.v MODEL_SDC=$(HANDOFF)/iocu_func.sdc MODEL_TABLE=$(VIEWS_CHECK)/ports_$(1).txt \
+  MODEL_TOP=$(VIEWS_CHECK)/iocu_top_$(1).v $(VIEWS_STA) $(IOCU_ROOT)/scripts/check_model.tcl
+
+.PHONY: check-views check-views-fails check-lef check-lef-fails check-model check-model-fails
+
+check-views: check-lef check-model
+
+check-views-fails: check-lef-fails check-model-fails
+
+check-lef:
+	$(call check_lef,$(HANDOFF)/iocu.lef)
+
+# The LEF check must reject a pin moved along its edge and a pin left out
+check-lef-fails:
+	mkdir -p $(VIEWS_CHECK)
+	tclsh $(IOCU_ROOT)/tests/cases/edit_lef.tcl move 'cbus3_data[0]' $(HANDOFF)/iocu.lef $(VIEWS_CHECK)/pin_moved.lef
+	! $(call check_lef,$(VIEWS_CHECK)/pin_moved.lef) > $(VIEWS_CHECK)/pin_moved.log 2>&1
+	grep -E '^signal_pins +FAIL .*1 moved: cbus3_data\[0\]' $(VIEWS_CHECK)/pin_moved.log
+	tclsh $(IOCU_ROOT)/tests/cases/edit_lef.tcl drop mem_rready $(HANDOFF)/iocu.lef $(VIEWS_CHECK)/pin_missing.lef
+	! $(call check_lef,$(VIEWS_CHECK)/pin_missing.lef) > $(VIEWS_CHECK)/pin_missing.log 2>&1
+	grep -E '^signal_pins +FAIL .*1 missing from the LEF: mem_rready' $(VIEWS_CHECK)/pin_missing.log
+
+# Port slacks of the flat block: the final netlist with its SPEF
+.PRECIOUS: $(VIEWS_CHECK)/ports_%.txt
+
+$(VIEWS_CHECK)/ports_%.txt: $(HANDOFF)/iocu.v $(HANDOFF)/iocu.spef $(HANDOFF)/iocu_func.sdc $(IOCU_ROOT)/scripts/port_timing.tcl
+	mkdir -p $(VIEWS_CHECK)
+	PORT_CORNER=$* PORT_LIBS='$(call views_libs,$*)' PORT_NETLIST=$(HANDOFF)/iocu.v PORT_SPEF=$(HANDOFF)/iocu.spef \
+	  PORT_SDC=$(HANDOFF)/iocu_func.sdc PORT_TABLE=$@.new $(VIEWS_STA) $(IOCU_ROOT)/scripts/port_timing.tcl \
+	  > $(VIEWS_CHECK)/ports_$*.log 2>&1 || { tail -5 $(VIEWS_CHECK)/ports_$*.log; exit 1; }
+	mv $@.new $@
+	tail -1 $(VIEWS_CHECK)/ports_$*.log
+
+check-model: $(foreach corner,$(MODEL_CORNERS),check-model-$(corner))
+
+check-model-%: $(VIEWS_CHECK)/ports_%.txt
+	$(call check_model,$*,$(HANDOFF)/iocu_$*.lib)
+
+# The model check must reject a model whose cbus_resp_valid arcs are 10% slow
+check-model-fails: $(VIEWS_CHECK)/ports_SS.txt
+	tclsh $(IOCU_ROOT)/tests/cases/scale_model_arc.tcl cbus_resp_valid 1.1 $(HANDOFF)/iocu_SS.lib $(VIEWS_CHECK)/iocu_SS_scaled.lib
+	! $(call check_model,SS,$(VIEWS_CHECK)/iocu_SS_scaled.lib) > $(VIEWS_CHECK)/model_scaled.log 2>&1
+	grep -E '^cbus_resp_valid .* over$$' $(VIEWS_CHECK)/model_scaled.log
+# ---- end of checks of the hand-off views ----
