@@ -30,8 +30,31 @@ proc um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# Open items of signoff/pending under floorplan_NAME. A listed item that fails
+# is printed but not counted; a listed item that passes fails, because its row
+# must go.
+set listed [dict create]
+set open_items 0
+set pending [open [file join [file dirname [info script]] .. signoff pending]]
+while {[gets $pending line] >= 0} {
+  if {[regexp {^floorplan_(\S+)\s+(.*)$} $line -> name reason]} {
+    dict set listed $name $reason
+  }
+}
+close $pending
+
 proc verdict {name ok detail} {
-  upvar #0 failures failures
+  upvar #0 failures failures listed listed
+  if {[dict exists $listed $name]} {
+    if {$ok} {
+      puts [format "%-22s FAIL  %s, but signoff/pending still lists it" $name $detail]
+      incr failures
+    } else {
+      puts [format "%-22s open  %s (signoff/pending)" $name $detail]
+      incr ::open_items
+    }
+    return
+  }
   puts [format "%-22s %s  %s" $name [expr {$ok ? "pass" : "FAIL"}] $detail]
   if {!$ok} {
     incr failures
@@ -384,4 +407,4 @@ if {$failures > 0} {
   puts "check_floorplan: $failures failed"
   exit 1
 }
-puts "check_floorplan: all passed"
+puts "check_floorplan: all passed[expr {$open_items ? ", $open_items open in signoff/pending" : ""}]"
