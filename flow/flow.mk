@@ -270,7 +270,8 @@ check-stagger-fails:
 
 # ---- hand-off views ----
 # GDS, LEF, a Liberty model for each corner, netlist, SPEF, both modes'
-# constraints, the chain and group order, and the IR maps of both modes
+# constraints, the chain and group order, and the IR maps of both modes,
+# drawn from the ir folders of the two sign-off runs, which come first
 HANDOFF      = $(IOCU_BUILD)/handoff
 HANDOFF_WORK = $(FLOW_WORK)/handoff
 # The cell libraries are the platform's lists, which the flow's make expands
@@ -286,7 +287,8 @@ handoff: final
 	cp $(IOCU_ROOT)/constraints/func.sdc $(HANDOFF)/iocu_func.sdc
 	cp $(IOCU_ROOT)/constraints/shift.sdc $(HANDOFF)/iocu_shift.sdc
 	cp $(SCAN_VIEW) $(HANDOFF)/iocu_scan_chains.txt
-	cp $(IOCU_ROOT)/doc/images/ir_func.png $(IOCU_ROOT)/doc/images/ir_shift.png $(HANDOFF)/
+	python3 $(IOCU_ROOT)/scripts/ir_map.py $(IOCU_BUILD)/signoff/iocu/ir $(HANDOFF)/ir_func.png
+	python3 $(IOCU_ROOT)/scripts/ir_map.py $(IOCU_BUILD)/signoff/iocu_shift/ir $(HANDOFF)/ir_shift.png
 	$(FLOW) run RUN_SCRIPT=$(IOCU_ROOT)/flow/handoff_lef.tcl RUN_LOG_NAME_STEM=7_handoff_lef \
 	  HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_LEF=$(HANDOFF)/iocu.lef > /dev/null
 	sed '/set_driving_cell/d' $(IOCU_ROOT)/constraints/func.sdc > $(HANDOFF_WORK)/func_model.sdc

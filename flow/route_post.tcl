@@ -27,6 +27,10 @@ source $::env(IOCU_FLOW_DIR)/modes.tcl
 
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(IOCU_ROUTED_HOLD_MARGIN) -verbose
+
+# A hold buffer can land far from its driver, and nothing after this stage
+# repairs slew (run r09: one buffer input at 333 ps against 320 ps at SS)
+repair_design -verbose
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
