@@ -354,33 +354,57 @@ both clocks stopped, so the clock muxes never switch on a running clock.
 Clock root and stagger
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The clock root is a wrapper of hand-instantiated cells at the middle of the die,
-kept whole through synthesis and layout. It has four group roots. The library
-has no mux cell, so each root is an AO22 that selects ``core_clk`` when
-``scan_en`` is low and a delayed copy of ``scan_clk`` when it is high. The delays
-are one chain of 33 hold buffers (``HB4xp67``) on ``scan_clk`` with a tap after
-every 11, and group g takes the tap after g steps. Group g + 1's path is then
-group g's plus one step, so OCV acts only on that last step and on the two
-group trees. In ``func`` all four roots carry ``core_clk`` from one point, and
-their trees are balanced to each other like a single tree.
+The clock root is a wrapper of hand-instantiated cells, kept whole through
+synthesis and layout. It has four group roots. The library has no mux cell, so
+each root is an AO22 that selects ``core_clk`` when ``scan_en`` is low and a
+delayed copy of ``scan_clk`` when it is high. The delays are one chain of 54
+hold buffers (``HB4xp67``) on ``scan_clk`` with a tap after every 18, and group
+g takes the tap after g steps. In ``func`` all four roots carry ``core_clk``
+from one point, and their trees are balanced to each other like a single tree.
 
-The step S must put at least 300 ps at FF between the last flop of group g and
-the first flop of group g + 1. We plan each group tree for at most 120 ps of
-insertion delay and 25 ps of skew at FF, and take 5% OCV early and late. With S
-the step's delay at FF under the early derate, and measured from tap g:
+The floorplan places the root's cells at the middle of the die and fixes them
+there, as it fixes the macros, before global placement. The middle falls on
+the byte-mask pair, so the root sits just above that pair's halo. The scan
+groups are cut around it after the first global placement, and the four group
+trees start from that one point.
 
-* the latest edge in group g is 1.05 x 120 = 126 ps,
-* the earliest edge in group g + 1 is S + 0.95 x 95 = S + 90 ps,
-* the gap is S + 90 - 126 = S - 36 ps, and 300 ps needs S of 336 ps.
+The shift edges of adjacent groups must be at least 300 ps apart at the flops,
+at SS and at FF. The stagger script measures the gap on the extracted
+parasitics of the final layout with the 5% early and late derates, as the
+earliest clock edge of group g + 1 less the latest edge of group g. The
+derates therefore act on the whole delay line, also on the part that the two
+groups share.
 
-One step of 11 hold buffers gives about 395 ps at FF under the early derate,
-measured on the synthesized netlist without wires, so the planned trees leave a
-gap of about 359 ps. The same step is about 800 ps at SS, so FF is the corner
-that binds. Group 3 shifts three steps after group 0, about 2.4 ns at SS, well
-inside the 10 ns period. The gap between adjacent groups at both corners is
-still to be measured once the clock tree is built. The project's stagger script
-measures it from the ``shift`` clock arrivals, so a tree that comes out above its
-plan is caught there.
+Let E(g) and L(g) be the early and late arrival at tap g, S_e the early delay
+of one step, and t_e(g) and t_l(g) the early delay to the first flop and the
+late delay to the last flop of group g, counted from its tap. Then
+
+* the latest edge of group g is L(g) + t_l(g),
+* the earliest edge of group g + 1 is E(g) + S_e + t_e(g + 1),
+* the gap is S_e - (L(g) - E(g)) + t_e(g + 1) - t_l(g).
+
+The spread L(g) - E(g) grows by the difference between the late and the early
+delay of a step with every step, so the gap shrinks from one pair of groups to
+the next and groups 2 and 3 bind. FF binds too, because the step is shortest
+there. On the extracted layout at FF a step of 18 cells is 658 ps early and
+777 ps late, the spread at tap 2 is 244 ps, t_e(3) is 124 ps and t_l(2) is
+161 ps, so the gap is 658 - 244 + 124 - 161 = 377 ps. Each cell adds about
+37 ps to the early step and 13 ps to the spread at tap 2, so about 24 ps to
+the gap. A step of 16 cells gave 317 ps, too close to the requirement for the
+trees of a later netlist, so we keep a margin of at least 60 ps at FF, which
+18 cells give.
+
+============================================= ========== ==========
+gap between adjacent groups (ps)              SS         FF
+============================================= ========== ==========
+groups 0 and 1                                1,326      653
+groups 1 and 2                                1,008      504
+groups 2 and 3 (smallest)                     733        377
+smallest, with the shared line derated once   1,277      621
+============================================= ========== ==========
+
+The smallest gap at FF is 77 ps above the requirement. Group 3's latest edge
+comes 5.1 ns after the ``scan_clk`` edge at SS, well inside the 10 ns period.
 
 Each chain starts with a lock-up latch (``DLLx1``, transparent while its clock
 is low), placed at the chain's first flop and clocked from group root 0. In
@@ -782,24 +806,38 @@ east    memory port
 ======= ================================================================
 
 The data flow sets the macro places. Each pair splits a 128-bit row (or the
-92-bit mask row) in two halves, so the halves are mirrored to face each other
-across the logic that reads and writes both. The macro pins are on one long
-edge in M4, and the orientations (R0 and MY) keep them facing that logic.
+92-bit mask row) in two halves, placed back to back. The macro pins are on one
+long edge in M4, and the orientations (R0 for the western half, MY for the
+eastern one) turn both pin edges outward to the logic on either side.
 
 =================== ========================== ===============================================
 pair                place                      reason
 =================== ========================== ===============================================
-intervention lines  under the north edge near  all eight data buses arrive along the north
-                    its middle, either side    edge, and the combiner and the 8:1 mux sit
-                    of the 8:1 mux             between the halves
-write data          south-east                 between DMA ports 0 to 3, which fill it, and
-                                               the memory port, which drains it, with the
-                                               merge between the halves
-byte masks          beside the write data      read and written with the write data, and the
-                    pair, on its west side     mask feeds the merge and the write strobes
+intervention lines  40 rows below the north    all eight data buses arrive along the north
+                    edge, in its middle        edge, and the combiner and the 8:1 mux sit
+                                               around the pair
+write data          on the south edge, centred between DMA ports 0 to 3, which fill it, and
+                    on the pin boundary of DMA the memory port, which drains it, without
+                    ports 2 and 3              splitting one port's logic
+byte masks          middle of the die, with    the tracker and the slots read the attributes,
+                    the tracker                and the mask feeds the merge and the strobes
 read return         east, middle               between the memory port that fills it and the
                                                DMA read return and the fill bus that drain it
 =================== ========================== ===============================================
+
+The intervention pair stands 40 rows (10.8 um) below the core's north edge,
+and the placer keeps its cells out of those rows and out of the 10 rows along
+the north edge. The pins of the shared ``cbus_`` outputs above the pair, the
+core data that crosses to the far half and the turns of the 1,556 north pins
+then have M2 to M6 there, not only M6 over the macros (run r08).
+
+The pins are 24 nm squares in line with the macro's M4 supply bars, so where
+an M5 track passes just inside a pin column the router lands its via on the
+pin and reaches into the bars. Each pair therefore takes the site near its
+place, and the eastern half a gap of a few sites, at which the nearest M5
+track lies 24 to 36 nm inside the western pins and 30 to 36 nm inside the
+eastern ones. Those are the distances at which the routed layouts were clean
+(run r09).
 
 The tracker takes the middle of the die below the combiner, with a channel
 between the two so that the tracker's match logic and the eight intervention

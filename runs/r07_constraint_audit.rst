@@ -65,3 +65,25 @@ runs both modes' audits side by side for about 50 minutes, most of the
 72 minutes measured at commit 55104eb. CI now starts the audit as soon as
 the placed layout exists and runs the bench, its mutants and coverage and
 the other checks beside it.
+
+The ``func`` audit to completion
+--------------------------------
+
+The audit of ``func`` alone then ran on r06's final layout:
+
+    signoff run signoff/iocu_func.toml --only clocks,sdc,constrained,exceptions -D flow=flow_r06 -j 2
+
+It finished in 3.4 hours (12,320 s), at about 1.7 s a port in each pass:
+
+    PASS  exceptions   3 of 3 items passed, 12315 s
+    PASS  clocks       5 of 5 items passed, 12316 s
+    FAIL  constrained  11 of 12 items passed, 12316 s
+            fail held: 1 resets or [[inserted]] enables keep one value in every mode (free them, or add the other [[mode]]): scan_en
+    FAIL  sdc          10 of 12 items passed, 12320 s
+            fail target/scan_clk: no mode defines a clock on it
+            fail unmatched: 1 tighter limits bind nothing (optional = true where only some variants have it): [[timing.port]] shift matches no mode
+
+The three items that failed exist only because this configuration leaves the
+``shift`` mode out (``scan_en`` is then held at 0, and ``scan_clk`` and the
+``shift`` limits find no mode); every item of the routed ``func`` layout
+passed. The ``shift`` audit of the routed layout was not run to completion.

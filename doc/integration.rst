@@ -1,0 +1,412 @@
+Painswick-IOCU integration notes
+================================
+
+The IOCU is delivered as one hard block, ``iocu``, of 201.69 x 134.46 um in
+ASAP7, with 4,482 signal pins on its four edges, one functional clock
+(``core_clk``, 850 MHz), a scan clock for shift, one reset and eight SRAM
+macros inside. What it does at its pins is given in the interface
+specification, and its floorplan and clocking in the specification. Here we
+describe what the chip has to provide around it.
+
+The block is not signed off, and its open items stand in
+``signoff/pending``. Each figure below names the run that made it, and the
+runs are recorded in ``runs/``. The hand-off views were written by ``make
+handoff`` from the final layout of run r09, which implements the RTL frozen
+at commit 5867e6b with a tracker depth of 24. The checks of the views
+(``make check-views``, section Checks of the views) ran on them, so their
+figures are marked "r09 views". The figures are kept in tables so that a new
+layout replaces them in one place.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views to ``build/handoff``.
+
+=========================== ===============================================================
+file                        contents
+=========================== ===============================================================
+``iocu.gds``                final layout, the SRAMs as empty instances of the kit's masters
+``iocu.lef``                abstract with outline, pins, supply pins and obstructions
+``iocu_<corner>.lib``       timing model at SS, TT or FF, ``func`` mode only, each corner
+                            written in a session of its own
+``iocu.v``                  final netlist, with scan chains, clock trees and repair cells
+``iocu.spef``               parasitics extracted from the final layout
+``iocu_<mode>.sdc``         constraints of ``func`` and ``shift``, as sign-off reads them
+``iocu_scan_chains.txt``    chain and group order, each chain from its lock-up latch
+``ir_<mode>.png``           static IR drop maps of both modes
+=========================== ===============================================================
+
+The IR maps are copied from the documents' images, which still show run
+r06, so the maps among the r09 views are not of the r09 layout.
+
+Both constraint files source ``sdc.tcl``, which comes with the sign-off
+command and defines ``at_mean_arrival``. Timing the flat block again with
+them needs that file.
+
+Pins
+----
+
+Every signal pin is a rectangle at the die edge on one of two layers per
+edge, M5 and M7 on the north and south edges and M4 and M6 on the east and
+west edges. The pins of each interface keep to their own stretch of the edge,
+and no pin lies within 3 um of a corner.
+
+====== ================================================ ======= ====================
+edge   interfaces, in order                             pins    layers (r09 views)
+====== ================================================ ======= ====================
+north  cores 0 to 3, shared ``cbus_`` outputs,           1,556   M5 898, M7 658
+       cores 4 to 7, west to east
+south  DMA ports 0 to 3, west to east                   1,640   M5 954, M7 686
+west   DMA port 4, then clock, reset and scan, then     872     M4 515, M6 357
+       DMA port 5, south to north
+east   memory port                                      414     M4 242, M6 172
+====== ================================================ ======= ====================
+
+Stretches along each edge, in um from the west end (north and south edges) or
+from the south end (east and west edges), r09 views:
+
+=============== ================ =============== ================
+group           stretch          group           stretch
+=============== ================ =============== ================
+``cbus0_``      13.2 to 24.2     ``dma0_``       3.1 to 51.9
+``cbus1_``      30.7 to 45.5     ``dma1_``       52.0 to 100.4
+``cbus2_``      55.3 to 66.7     ``dma2_``       100.9 to 149.6
+``cbus3_``      66.8 to 87.7     ``dma3_``       149.8 to 198.5
+``cbus_``       88.0 to 113.6    ``dma4_``       3.1 to 63.4
+``cbus4_``      113.7 to 134.9   ``scan_in``     63.5 to 66.9
+``cbus5_``      135.0 to 153.8   clock, reset,   67.0 to 67.5
+                                 ``scan_en``,
+                                 ``scan_clk``
+``cbus6_``      156.2 to 165.4   ``scan_out``    67.6 to 71.1
+``cbus7_``      177.5 to 186.7   ``dma5_``       71.2 to 131.3
+``mem_``        17.6 to 125.5
+=============== ================ =============== ================
+
+``core_clk`` is on M4 at 67.50 um on the west edge (r09 views), about the
+middle of it, and the clock root sits at the middle of the die.
+
+Clocks
+------
+
+``core_clk`` enters at its pin and reaches the clock root in the middle of the
+die, which passes it to four group trees. In ``func`` the four trees are
+balanced to each other like a single tree. All three figures below come
+from the extracted SPEF of the final layout, the stagger with the 5% early
+and late derates.
+
+====================================================== ========== ========== ======
+figure                                                 SS         FF         run
+====================================================== ========== ========== ======
+mean insertion delay, ``core_clk`` pin to registers    339.3 ps   194.9 ps   r09
+skew over the whole domain                             36.5 ps    22.4 ps    r09
+smallest stagger of adjacent groups in ``shift``       726 ps     373 ps     r09
+====================================================== ========== ========== ======
+
+The smallest stagger lies between groups 2 and 3 at both corners.
+
+The port budgets count from the mean clock arrival at the block's registers,
+not from the pin. The chip's tree must therefore bring ``core_clk`` to the
+block pin one mean insertion delay ahead of the chip registers that talk to
+the block, so that both ends of every port path clock together. The Liberty
+model starts its arcs at the block pin and carries the block's tree inside
+them, and gives its insertion delay as its minimum and maximum clock tree
+path.
+
+Time the model with propagated clocks. With an ideal clock OpenSTA takes the
+model's clock tree path off every arc (the line "macro clock tree delay" in
+its reports), which times the block's registers as if their own tree had no
+delay.
+
+The four group roots are ``u_clock_root.u_group0_root`` to
+``u_group3_root``, each an AO22 that passes ``core_clk`` while ``scan_en`` is
+0 and a delayed ``scan_clk`` while it is 1. The delay is a line of 54 hold
+buffers (``HB4xp67``) with a tap after every 18, and group g takes the tap
+after g steps. So in ``shift`` group g shifts g steps after group 0, and the
+edges of adjacent groups must be at least 300 ps apart at the flops at both
+corners. The constraints take ``core_clk`` as held low while ``scan_en`` is 1,
+and ``scan_clk`` as held low while it is 0.
+
+Port budgets
+------------
+
+Every port is registered inside the block, and no path runs from an input to
+an output. The constraints give each interface a budget on the chip's side of
+the path, as an input delay from 0 to the budget and an output delay from 0
+to the budget, both counted from the mean register arrival above.
+
+=============== ========= ================== =========
+interface       budget    driver at inputs   load
+=============== ========= ================== =========
+DMA ports       530 ps    ``BUFx4``          4 fF
+coherent bus    590 ps    ``BUFx4``          8 fF
+memory port     470 ps    ``BUFx4``          4 fF
+=============== ========= ================== =========
+
+The clock has 35 ps of setup and 8 ps of hold uncertainty, and every delay
+carries 5% OCV. So an input on the coherent bus may reach the pin at most
+590 ps after the block's registers see ``core_clk``, and must not change
+before they see it.
+
+``scan_in`` and ``scan_out`` have no budget in ``func``, where ``scan_in`` is
+held at 0 and nothing samples ``scan_out``. The model still gives
+``scan_out`` a clock-to-output arc from ``core_clk``, because the model writer
+leaves out exceptions given with ``-through`` or ``-to``. The chip's ``func``
+constraints should declare the paths to ``scan_out`` false, as ours do.
+
+Each clock-to-output arc of the model appears twice, the early times in the
+group with ``sdf_cond : "1'b1"`` and the late times in the other. A timer must
+take the earlier for hold and the later for setup, as OpenSTA does.
+
+Reset
+-----
+
+``core_rst_n`` is active low. It is asserted asynchronously at the pin and
+released through the two-flop synchronizer ``u_reset_sync``. Every other flop
+resets synchronously, because the kit has no scan flop with an asynchronous
+reset, so ``core_clk`` must run during reset. The constraints bound the wire
+from the pin to the synchronizer by one period and drop its hold check, and
+the chip should treat the pin as asynchronous in the same way.
+
+``core_rst_n`` is also the reset of the DMA masters, the memory controller's
+port and the cores' bus interfaces, as ARESETn is for both ends of an AXI link,
+so nothing is left outstanding on any side. Let edge 0 be the first rising
+edge of ``core_clk`` with ``core_rst_n`` high.
+
+=============== ===================================================================
+interface       what it sees
+=============== ===================================================================
+DMA ports       every READY and VALID low from the second rising edge after
+                ``core_rst_n`` falls until edge 4. An AR or AW offered during
+                reset is taken at edge 4.
+memory port     every VALID low, and ``mem_rready`` and ``mem_bready`` low, over the
+                same cycles. From edge 4 on ``mem_rready`` and ``mem_bready`` are 1.
+coherent bus    ``snoop_valid``, ``resp_valid``, ``pull_valid``, ``fill_valid`` and
+                every ``req_credit`` low over the same cycles. A core leaves reset
+                with no credits, receives one at edge 4 and one at edge 5, and may
+                send its first request in the cycle after its first credit.
+configuration   every register back to its reset value. The SRAM contents stay,
+                and no row is read before it is written.
+=============== ===================================================================
+
+The testbench's reset run asserts reset in mid-traffic, holds it for three
+and for six cycles, and checks the first access on every port at edge 4. It
+passes in sign-off's bench run (r09).
+
+Scan
+----
+
+The block has full scan in 24 chains of flops that each invert (``SDFHx1``,
+which has only QN). Each chain starts at a lock-up latch (``DLLx1``, clocked
+from group root 0), and no chain crosses a group.
+
+========= =========== ======================= ======================== ===========
+group     chains      lengths (flops)         pins                     inverts
+========= =========== ======================= ======================== ===========
+0         0 to 5      801, chains 0 and 1     ``scan_in[5:0]``,        all but 0
+                      802                     ``scan_out[5:0]``        and 1
+1         6 to 11     801, chain 6 802        bits 11 to 6             all but 6
+2         12 to 17    801, chain 12 802       bits 17 to 12            all but 12
+3         18 to 23    801, chain 18 802       bits 23 to 18            all but 18
+========= =========== ======================= ======================== ===========
+
+Chain lengths are from the chain file of the r09 views. The groups hold
+4,808, 4,807, 4,807 and 4,807 of the 19,229 scan flops, a quarter each. A
+chain of odd length returns its data inverted at ``scan_out``, so the test
+program expects the complement of what it shifted into the 19 chains of 801
+flops, and the same data from chains 0, 1, 6, 12 and 18.
+The order of every chain, flop by flop, is in ``iocu_scan_chains.txt``.
+
+The test protocol:
+
+1. Stop both clocks, with ``core_clk`` and ``scan_clk`` low.
+2. Set ``scan_en`` to 1. It must only change while both clocks are stopped.
+3. Shift on ``scan_clk`` at up to 100 MHz. While ``scan_en`` is 1 every
+   SRAM has its read and write enables held low.
+4. Stop ``scan_clk``, set ``scan_en`` to 0, and capture on ``core_clk``.
+5. Functional use after test starts with a reset, because shift leaves the
+   flops as shifted.
+
+In ``shift`` every data pin is a tester pin. Inputs may change from the
+``scan_clk`` edge to 3 ns after it, and outputs are valid from 3 ns before the
+next edge until that edge, counted from the mean arrival of the group clock
+that the pin's registers use (group 0 for ``scan_in``). The tester launches
+``scan_in`` at the rising edge, and the lock-up latch passes it on at the
+falling edge, so there is no hold race at the scan pins. In ``shift`` hold has
++31.8 ps and setup +1,677.3 ps at SS (r09). Hold at FF in ``shift`` was +9.9 ps
+in r06, and sign-off had not yet reported it for r09. The Liberty
+model has no ``shift`` arcs, so shift at the chip is timed on the flat netlist
+with ``iocu_shift.sdc``.
+
+Power
+-----
+
+The block has two supplies, ``VDD`` and ``VSS``. Its mesh ends in vertical M9
+straps over horizontal M8 straps, and the straps of both layers are the supply
+pins of the LEF. The IR analysis feeds the grid from bumps on a 50 um pitch, alternating VDD and
+VSS along rows and columns and centred on the block, six of each rail. Each
+bump feeds the M9 straps of its own net under a 20 um square landing.
+
+============ ============ ============ ============ ============
+y (um)       x 25.85      x 75.85      x 125.85     x 175.85
+============ ============ ============ ============ ============
+117.23       VDD          VSS          VDD          VSS
+67.23        VSS          VDD          VSS          VDD
+17.23        VDD          VSS          VDD          VSS
+============ ============ ============ ============ ============
+
+Coordinates are from the block's lower-left corner. The chip's bumps must sit
+at these places for the drop below to hold.
+
+The limit is 3% of each rail at 1.25 times the peak of each mode. Static drop
+scales with current, so sign-off judges 2.4% at the peak itself. The block's
+share of the 3% is its own drop at 1.25 times the peak, and what is left
+belongs to the chip's levels, since their drops add. The IR runs of r09 and
+its shift-peak power run had not finished when these notes were written, so
+the table below still holds the figures of r06, the layout of the first
+freeze, on the 0.7 V rail of the IR run. The functional power run of r09
+gives 46.43 mW (SRAMs 20.91 mW, clock 7.71 mW), about 2 mW above r06.
+
+============================= ================ ================
+figure (r06)                  functional peak  shift peak
+============================= ================ ================
+power                         44.49 mW         27.64 mW
+of which SRAMs                20.61 mW         20.00 mW
+of which clock                7.08 mW          1.20 mW
+current, power / 0.7 V        63.6 mA          39.5 mA
+IR drop, VDD and VSS          1.257%, 1.112%   1.154%, 1.036%
+drop at 1.25 x peak, VDD      1.57%            1.44%
+share of the 3%, VDD          52%              48%
+share of the 3%, VSS          46%              43%
+============================= ================ ================
+
+The functional peak is the throughput workload (all DMA ports at full rate and
+every core requesting each cycle), and the shift peak random data in all
+chains at 100 MHz. In r06 both peaks of drop lie at the low byte-mask SRAM in
+the middle of the die, and the chip's levels may drop at most 1.43% of VDD
+(about 10 mV) at 1.25 times the functional peak.
+
+SRAM macros
+-----------
+
+The eight macros are ASAP7 register files with one read and one write port,
+in pairs that split a row into two halves. The halves of a pair stand back to
+back, and their pins face outward to the logic on either side.
+
+============================== ====================== =================== ===================== =============
+instance (``u_data_path.``)    master                 buffer              lower-left corner     orientation
+============================== ====================== =================== ===================== =============
+``u_buffer_high.u_macro``      ``fakeregfile_128x64`` write data          141.426, 2.160        N
+``u_buffer_low.u_macro``       ``fakeregfile_128x64`` write data          150.002, 2.160        FN
+``u_return_high.u_macro``      ``fakeregfile_128x64`` read return         155.628, 56.736       N
+``u_return_low.u_macro``       ``fakeregfile_128x64`` read return         164.258, 56.736       FN
+``u_slot_high.u_macro``        ``fakeregfile_64x64``  intervention lines  92.556, 93.456        N
+``u_slot_low.u_macro``         ``fakeregfile_64x64``  intervention lines  101.186, 93.456       FN
+``u_mask_high.u_macro``        ``fakeregfile_32x46``  byte masks          94.770, 52.128        N
+``u_mask_low.u_macro``         ``fakeregfile_32x46``  byte masks          101.066, 52.128       FN
+============================== ====================== =================== ===================== =============
+
+Places in um from the block's lower-left corner, in the final layout of r09.
+
+The kit gives these macros a typical-only Liberty (0.7 V, 25 C). Sign-off uses
+it at every corner with a 10% derate on the macro arcs, late for setup and
+early for hold. Their internal and leakage power is not computed but
+assigned, as the requirements give it for IR analysis (3 mW per 128x64, 2 mW
+per 64x64 and per 32x46, 20 mW in all). Every figure that rests on these
+models is an estimate:
+
+* the block's internal slacks at every corner, such as the ``shift`` slacks
+  of r09 quoted above,
+* the power of both modes, the IR drop and the IR maps, and so the block's
+  share of the 3%.
+
+Of the hand-off views, the IR maps rest on the assigned power and the
+Liberty models' minimum period on the typical timing view. The LEF, the GDS,
+the netlist, the SPEF and the constraints do not rest on these models. No
+port path starts or ends at an SRAM (OpenSTA on the flat block of the r09
+views at SS), so the port arcs of the Liberty models rest on no SRAM arc.
+
+Layers and keep-outs
+--------------------
+
+Inside the block signals route on M1 to M7 only, and M8 and M9 carry power
+only. The LEF obstructs M1 to M7 over the whole outline, so the chip routes
+no signal across the block and reaches every pin from outside the outline.
+It also obstructs the threshold-voltage implant layers.
+
+Above M7 the LEF holds only the supply mesh, and every strap of it is a
+supply pin. ``VDD`` has 24 horizontal M8 straps and 36 vertical M9 straps,
+and ``VSS`` has 24 and 37 (r09 views). The chip can therefore join its grid
+to the block on M8 or M9.
+
+Inside the block every macro has a halo of 2.16 um in x and 1.08 um in y, and
+the rows start 2.16 um inside the outline on every side. The project sets no
+keep-out around the block beyond its outline.
+
+Checks of the views
+-------------------
+
+``make check-views`` runs two checks on the views in ``build/handoff``, and
+``make check-views-fails`` shows that each fails on a bad input.
+
+The LEF check (``scripts/check_lef.tcl``) reads the LEF beside the final DEF
+and compares the size, every signal pin by name, edge, layer and shape, the
+supply pins, and the layers of the obstructions and of every pin above M7.
+The model check (``scripts/port_timing.tcl`` and ``scripts/check_model.tcl``)
+times the flat block, the final netlist with its SPEF, at one corner, and
+writes the setup and hold slack of a few ports of each interface, together
+with the worst port of each interface, direction and check. It then reads
+that corner's model alone into a top with one instance, times it with the
+block's ``func`` constraints and a propagated clock, and adds back the arrival
+of the budgets' reference register, late for setup and early for hold. A
+difference above 20 ps fails.
+
+Results on the r09 views:
+
+=========================================== ==============================================
+check                                       result
+=========================================== ==============================================
+LEF size and pins                           201.69 x 134.46 um as in the DEF, all 4,482
+                                            signal pins on the same edge, layer and
+                                            place, ``VDD`` and ``VSS`` present, PASS
+LEF layers                                  obstructions on M1 to M7 and the
+                                            threshold-voltage layers only, PASS
+model at SS, 30 ports                       setup differences -8.0 to +2.9 ps, hold -8.3
+                                            to +6.3 ps, PASS
+model at FF, 30 ports                       setup differences -4.0 to +3.2 ps, hold -6.7
+                                            to +3.4 ps, PASS
+model timed from the pin                    hold on ``cbus6_req_valid`` at SS -283.3 ps,
+                                            against +33.4 ps counted from the registers
+LEF with ``cbus3_data[0]`` moved 0.576 um   FAIL on that pin, as intended
+LEF without ``mem_rready``                  FAIL on that pin, as intended
+SS model with ``cbus_resp_valid`` 10% slow  FAIL, setup -69.3 ps and hold +57.7 ps off,
+                                            as intended
+=========================================== ==============================================
+
+Most differences are 2 to 4 ps (99 of the 120 slacks compared). The largest
+are on the inputs ``cbus0_req_valid``, ``cbus4_req_valid``, ``dma0_rready``,
+``mem_rvalid`` and ``mem_rdata[96]``, where the model is up to 8.3 ps
+pessimistic. Elsewhere it is at most 3.4 ps optimistic, apart from hold on
+``mem_rdata[96]`` at SS, where it is 6.3 ps optimistic. The smallest hold
+slack at a port is +14.6 ps at FF, on ``cbus5_req_addr[25]`` in the flat block
+and +14.3 ps in the model.
+
+What was not checked
+--------------------
+
+* The model at TT, and the model against the flat block on the other 4,452
+  ports.
+* Timing in ``shift`` at the chip, and the shift arcs that the model lacks.
+* The GDS against the LEF, apart from both coming from the same final
+  database. DRC and LVS of the GDS are sign-off's (LVS passed in r09).
+* The IR drop with the chip's grid, package and bump resistance. The block's
+  figures take ideal sources at the bumps.
+* The IR maps of the r09 layout (section Hand-off views).
+* A tree builder at the chip reading the model's clock tree path.
+* Hold in ``shift`` at FF, and the IR drop and shift-peak power, of r09.
+* The utilization target, which the placed layout of r09 misses at 58.4% of
+  the core against 56% (51% to 57% allowed). The miss stands in
+  ``signoff/pending``.
+* The constraint audit of the routed layout (sign-off's ``clocks``, ``sdc``,
+  ``constrained`` and ``exceptions``), which did not finish in r05, and
+  sign-off's ``rtl``, which fails on a fault of the command (see
+  ``signoff/pending``).
