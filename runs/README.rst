@@ -15,6 +15,9 @@ r03  e0c6ab5  GDS          +142     0        +9.3   34 tracks 0     \-       91,
 r04  b785058  GDS          +132     0        +4.2   64 tracks 0     \-       \-
 r05  5681a83  sign-off     +132     0        +4.2   64 tracks 0     12,871   86,858
 r06  15578bf  GDS          +84      0        +1.5   25 tracks 0     12,951   87,284
+r07  71c6aad  audit timing \-       \-       \-     \-        \-    \-       \-
+r08  15578bf  GDS          +119     0        +14.0  8 edges   0     \-       86,798
+r09  1fa4c65  sign-off     +84      0        +12.1  85 edges  0     14,077   94,891
 ==== ======== ============ ======== ======== ====== ========= ===== ======== ========
 
 Records: `r01 <r01_first_synthesis.rst>`_ (first synthesis and the tracker
@@ -22,6 +25,13 @@ depth), `r02 <r02_placed_depth26.rst>`_ (placed design at depth 26),
 `r03 <r03_first_route.rst>`_ (first routed design and a partial sign-off),
 `r04 <r04_ir_drop.rst>`_ (static IR drop in both modes),
 `r05 <r05_whole_signoff.rst>`_ (first whole sign-off run, which wrote
-``signoff.csv``), `r06 <r06_frozen_design.rst>`_ (the frozen design).
-Cells in r03, r05 and r06 exclude the fill cells. Area in r05 and r06 is
-sign-off's ``cell_area_um2`` of the final layout, taps and tree included.
+``signoff.csv``), `r06 <r06_frozen_design.rst>`_ (the frozen design),
+`r07 <r07_constraint_audit.rst>`_ (time of the constraint audit),
+`r08 <r08_floorplan_hold_stagger.rst>`_ (routing channels, clock root, hold
+on the extracted layout and stagger, with the first freeze's RTL),
+`r09 <r09_three_tables.rst>`_ (the three-table design from synthesis to
+sign-off). r08's commit is the RTL it started from; its flow is that of
+commit 6da15be without the SRAM pairs' pin-column rule. Cells in r03, r05,
+r06, r08 and r09 exclude the fill cells. Overflow counts tracks over up to
+r06 and edges over from r08. Area in r05, r06 and r09 is sign-off's
+``cell_area_um2`` of the final layout, taps and tree included.
