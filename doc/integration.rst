@@ -36,8 +36,7 @@ file                        contents
 ``ir_<mode>.png``           static IR drop maps of both modes
 =========================== ===============================================================
 
-The IR maps are copied from the documents' images, which still show run
-r06, so the maps among the r09 views are not of the r09 layout.
+The IR maps are drawn from the IR runs of the two sign-off runs (r09).
 
 Both constraint files source ``sdc.tcl``, which comes with the sign-off
 command and defines ``at_mean_arrival``. Timing the flat block again with
@@ -232,8 +231,7 @@ next edge until that edge, counted from the mean arrival of the group clock
 that the pin's registers use (group 0 for ``scan_in``). The tester launches
 ``scan_in`` at the rising edge, and the lock-up latch passes it on at the
 falling edge, so there is no hold race at the scan pins. In ``shift`` hold has
-+31.8 ps and setup +1,677.3 ps at SS (r09). Hold at FF in ``shift`` was +9.9 ps
-in r06, and sign-off had not yet reported it for r09. The Liberty
++31.8 ps at SS and +12.1 ps at FF, and setup +1,677.3 ps at SS (r09). The Liberty
 model has no ``shift`` arcs, so shift at the chip is timed on the flat netlist
 with ``iocu_shift.sdc``.
 
@@ -260,29 +258,25 @@ at these places for the drop below to hold.
 The limit is 3% of each rail at 1.25 times the peak of each mode. Static drop
 scales with current, so sign-off judges 2.4% at the peak itself. The block's
 share of the 3% is its own drop at 1.25 times the peak, and what is left
-belongs to the chip's levels, since their drops add. The IR runs of r09 and
-its shift-peak power run had not finished when these notes were written, so
-the table below still holds the figures of r06, the layout of the first
-freeze, on the 0.7 V rail of the IR run. The functional power run of r09
-gives 46.43 mW (SRAMs 20.91 mW, clock 7.71 mW), about 2 mW above r06.
+belongs to the chip's levels, since their drops add. The table gives the figures of r09 on the 0.7 V rail of the IR run.
 
 ============================= ================ ================
-figure (r06)                  functional peak  shift peak
+figure (r09)                  functional peak  shift peak
 ============================= ================ ================
-power                         44.49 mW         27.64 mW
-of which SRAMs                20.61 mW         20.00 mW
-of which clock                7.08 mW          1.20 mW
-current, power / 0.7 V        63.6 mA          39.5 mA
-IR drop, VDD and VSS          1.257%, 1.112%   1.154%, 1.036%
-drop at 1.25 x peak, VDD      1.57%            1.44%
-share of the 3%, VDD          52%              48%
-share of the 3%, VSS          46%              43%
+power                         46.43 mW         28.47 mW
+of which SRAMs                20.91 mW         20.00 mW
+of which clock                7.71 mW          1.37 mW
+current, power / 0.7 V        66.3 mA          40.7 mA
+IR drop, VDD and VSS          1.273%, 1.10%    1.169%, 1.011%
+drop at 1.25 x peak, VDD      1.59%            1.46%
+share of the 3%, VDD          53%              49%
+share of the 3%, VSS          46%              42%
 ============================= ================ ================
 
 The functional peak is the throughput workload (all DMA ports at full rate and
 every core requesting each cycle), and the shift peak random data in all
-chains at 100 MHz. In r06 both peaks of drop lie at the low byte-mask SRAM in
-the middle of the die, and the chip's levels may drop at most 1.43% of VDD
+chains at 100 MHz. In r09 both peaks of drop lie at the low byte-mask SRAM in
+the middle of the die, and the chip's levels may drop at most 1.41% of VDD
 (about 10 mV) at 1.25 times the functional peak.
 
 SRAM macros
@@ -400,13 +394,11 @@ What was not checked
   database. DRC and LVS of the GDS are sign-off's (LVS passed in r09).
 * The IR drop with the chip's grid, package and bump resistance. The block's
   figures take ideal sources at the bumps.
-* The IR maps of the r09 layout (section Hand-off views).
 * A tree builder at the chip reading the model's clock tree path.
-* Hold in ``shift`` at FF, and the IR drop and shift-peak power, of r09.
 * The utilization target, which the placed layout of r09 misses at 58.4% of
   the core against 56% (51% to 57% allowed). The miss stands in
   ``signoff/pending``.
 * The constraint audit of the routed layout (sign-off's ``clocks``, ``sdc``,
-  ``constrained`` and ``exceptions``), which did not finish in r05, and
+  ``constrained`` and ``exceptions``), which takes over 14 hours in ``shift`` (r07) and was stopped in the whole run of r09, and
   sign-off's ``rtl``, which fails on a fault of the command (see
   ``signoff/pending``).
