@@ -816,9 +816,9 @@ pair                place                      reason
 intervention lines  40 rows below the north    all eight data buses arrive along the north
                     edge, in its middle        edge, and the combiner and the 8:1 mux sit
                                                around the pair
-write data          on the south edge, centred between DMA ports 0 to 3, which fill it, and
-                    on the pin boundary of DMA the memory port, which drains it, without
-                    ports 2 and 3              splitting one port's logic
+write data          40 rows above the south    between DMA ports 0 to 3, which fill it, and
+                    edge, between the pins of  the memory port, which drains it, without
+                    DMA ports 2 and 3          splitting one port's logic
 byte masks          middle of the die, with    the tracker and the slots read the attributes,
                     the tracker                and the mask feeds the merge and the strobes
 read return         east, middle               between the memory port that fills it and the
@@ -830,6 +830,14 @@ and the placer keeps its cells out of those rows and out of the 10 rows along
 the north edge. The pins of the shared ``cbus_`` outputs above the pair, the
 core data that crosses to the far half and the turns of the 1,556 north pins
 then have M2 to M6 there, not only M6 over the macros (run r08).
+
+The write-data pair stands 40 rows above the core's south edge, over a
+stretch of the edge without pins, as wide as the pair and its halos. The
+pins of DMA ports 2 and 3 lie on either side, so each port's logic stays on
+its own side. The address and half of the data of each access still go to
+the far macro. With the pair flush with the edge, those wires and the pins
+under it could only use M6 over the macros, and global routing overflowed
+there (run r09). The rows under the pair are left to the router.
 
 The pins are 24 nm squares in line with the macro's M4 supply bars, so where
 an M5 track passes just inside a pin column the router lands its via on the

@@ -26,7 +26,7 @@ FLOW = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place check check-floorplan check-floorplan-fails layout-image congestion-image \
-  placed-netlist cts route final gds clock-report
+  placed-netlist cts grt route final gds clock-report
 
 synth: $(NETLIST)
 
@@ -47,7 +47,8 @@ $(RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 # dates alone never restart a stage.
 FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_SDC) $(IOCU_ROOT)/flow/config.mk $(IOCU_ROOT)/flow/floorplan.tcl \
   $(IOCU_ROOT)/flow/macros.tcl $(IOCU_ROOT)/flow/pins.tcl $(IOCU_ROOT)/flow/pdn.tcl \
-  $(IOCU_ROOT)/flow/tapcell.tcl $(IOCU_ROOT)/flow/clock_root.tcl $(IOCU_ROOT)/flow/scan_swap.tcl
+  $(IOCU_ROOT)/flow/tapcell.tcl $(IOCU_ROOT)/flow/clock_root.tcl $(IOCU_ROOT)/flow/scan_swap.tcl \
+  $(IOCU_ROOT)/flow/south_edge.tcl
 PLACE_INPUTS = $(wildcard $(IOCU_ROOT)/flow/scan_groups.tcl $(IOCU_ROOT)/flow/scan_stitch.tcl)
 
 define stage_inputs
@@ -85,6 +86,10 @@ $(eval $(call stage_inputs,final,$(FINAL_INPUTS),6_))
 
 cts: place $(FLOW_WORK)/cts.inputs
 	$(FLOW) cts
+
+# Global routing alone, to judge a floorplan before detailed routing
+grt: cts $(FLOW_WORK)/route.inputs
+	$(FLOW) grt
 
 route: cts $(FLOW_WORK)/route.inputs
 	$(FLOW) route

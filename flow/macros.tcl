@@ -131,19 +131,17 @@ set attribute_y [expr {$core_lly + 0.45 * $core_height - 0.5 * [pair_height $att
 place_pair $attribute [expr {$core_llx + 0.5 * $core_width}] $attribute_y
 
 # Write data toward the south-east, between the DMA ports that fill it and
-# the memory port that drains it. The pair is centred on the boundary between
-# the pins of DMA ports 2 and 3, which pins.tcl shares out by port size. In
-# the middle of port 2's pins it split that port's logic, whose wires then
-# crossed the pair on M6 and overflowed it.
-set south_ports {}
-foreach port {0 1 2 3} {
-  lappend south_ports [llength [get_ports -quiet dma${port}_*]]
-}
-set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
-set pin_corner 3.0
-set port_boundary [expr {$pin_corner + ($die_width - 2 * $pin_corner) \
-  * [tcl::mathop::+ {*}[lrange $south_ports 0 2]] / [tcl::mathop::+ {*}$south_ports]}]
-place_pair $write_data $port_boundary $core_lly
+# the memory port that drains it. The pair stands over the stretch of the
+# south edge that pins.tcl keeps free between the pins of DMA ports 2 and 3,
+# so each port's logic stays on its own side. Its address and half of its
+# data go on to the far macro. Flush with the core's edge, those wires and the
+# pins under the pair could only use M6 over the macros, which overflowed
+# (run r09). The pair therefore stands 40 rows up, and the narrow-channel
+# rule below leaves those rows to the router.
+source [file join [file dirname [info script]] south_edge.tcl]
+lassign [south_hole 3.0] hole_west hole_east
+set south_channel 10.8
+place_pair $write_data [expr {0.5 * ($hole_west + $hole_east)}] [expr {$core_lly + $south_channel}]
 
 # Read return toward the east middle, between the memory port and the DMA
 # read return and fill bus; the gap to the east edge holds the memory port

@@ -11,6 +11,8 @@ set die_height [expr {double([$die dy]) / $dbu}]
 # Clear of the corners, where both edges' wires meet (PLACE_PINS_ARGS)
 set corner 3.0
 
+source [file join [file dirname [info script]] south_edge.tcl]
+
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -22,8 +24,9 @@ proc port_names {patterns} {
 }
 
 # Each group gets a stretch of its edge in proportion to its pin count, in
-# the order listed (west to east, or south to north)
-proc place_groups {edge length corner groups} {
+# the order listed (west to east, or south to north). A hole {after west east}
+# keeps the stretch from west to east free, after the first `after` groups.
+proc place_groups {edge length corner groups {hole {}}} {
   set counts {}
   set total 0
   foreach patterns $groups {
@@ -32,8 +35,17 @@ proc place_groups {edge length corner groups} {
     incr total $count
   }
   set usable [expr {$length - 2 * $corner}]
+  if {$hole ne {}} {
+    lassign $hole hole_after hole_west hole_east
+    set usable [expr {$usable - ($hole_east - $hole_west)}]
+  }
   set start $corner
+  set index 0
   foreach patterns $groups count $counts {
+    if {$hole ne {} && $index == $hole_after} {
+      set start $hole_east
+    }
+    incr index
     set stretch [expr {$usable * $count / double($total)}]
     set names [port_names $patterns]
     if {$names eq {}} {
@@ -50,8 +62,9 @@ place_groups top $die_width $corner {
   cbus0_* cbus1_* cbus2_* cbus3_* cbus_* cbus4_* cbus5_* cbus6_* cbus7_*
 }
 
-# South: DMA ports 0 to 3 from west to east
-place_groups bottom $die_width $corner {dma0_* dma1_* dma2_* dma3_*}
+# South: DMA ports 0 to 3 from west to east, with no pins under the
+# write-data pair (south_edge.tcl)
+place_groups bottom $die_width $corner {dma0_* dma1_* dma2_* dma3_*} [list 3 {*}[south_hole $corner]]
 
 # West, from south to north: DMA port 4, scan inputs, clock and reset with
 # the scan controls in the middle, scan outputs, DMA port 5
