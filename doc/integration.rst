@@ -11,10 +11,10 @@ describe what the chip has to provide around it.
 The block is not signed off, and its open items stand in
 ``signoff/pending``. Each figure below names the run that made it, and the
 runs are recorded in ``runs/``. The hand-off views were written by ``make
-handoff`` from the final layout of run r09, which implements the RTL frozen
-at commit 5867e6b with a tracker depth of 24. The checks of the views
-(``make check-views``, section Checks of the views) ran on them, so their
-figures are marked "r09 views". The figures are kept in tables so that a new
+handoff`` in the release build, run r10, from a clean checkout of commit
+d9f3e81, which implements the RTL frozen at commit 5867e6b with a tracker
+depth of 24. The checks of the views (``make check-views``, section Checks of
+the views) ran on them, so their figures are marked "r10 views". The figures are kept in tables so that a new
 layout replaces them in one place.
 
 Hand-off views
@@ -36,7 +36,7 @@ file                        contents
 ``ir_<mode>.png``           static IR drop maps of both modes
 =========================== ===============================================================
 
-The IR maps are drawn from the IR runs of the two sign-off runs (r09).
+The IR maps are drawn from the IR runs of the two sign-off runs (r10).
 
 Both constraint files source ``sdc.tcl``, which comes with the sign-off
 command and defines ``at_mean_arrival``. Timing the flat block again with
@@ -51,37 +51,38 @@ west edges. The pins of each interface keep to their own stretch of the edge,
 and no pin lies within 3 um of a corner.
 
 ====== ================================================ ======= ====================
-edge   interfaces, in order                             pins    layers (r09 views)
+edge   interfaces, in order                             pins    layers (r10 views)
 ====== ================================================ ======= ====================
-north  cores 0 to 3, shared ``cbus_`` outputs,           1,556   M5 898, M7 658
+north  cores 0 to 3, shared ``cbus_`` outputs,           1,556   M5 905, M7 651
        cores 4 to 7, west to east
-south  DMA ports 0 to 3, west to east                   1,640   M5 954, M7 686
-west   DMA port 4, then clock, reset and scan, then     872     M4 515, M6 357
+south  DMA ports 0 to 3, west to east, none under the   1,640   M5 963, M7 677
+       write-data SRAMs
+west   DMA port 4, then clock, reset and scan, then     872     M4 511, M6 361
        DMA port 5, south to north
-east   memory port                                      414     M4 242, M6 172
+east   memory port                                      414     M4 245, M6 169
 ====== ================================================ ======= ====================
 
 Stretches along each edge, in um from the west end (north and south edges) or
-from the south end (east and west edges), r09 views:
+from the south end (east and west edges), r10 views:
 
 =============== ================ =============== ================
 group           stretch          group           stretch
 =============== ================ =============== ================
-``cbus0_``      13.2 to 24.2     ``dma0_``       3.1 to 51.9
-``cbus1_``      30.7 to 45.5     ``dma1_``       52.0 to 100.4
-``cbus2_``      55.3 to 66.7     ``dma2_``       100.9 to 149.6
-``cbus3_``      66.8 to 87.7     ``dma3_``       149.8 to 198.5
+``cbus0_``      13.1 to 24.2     ``dma0_``       3.1 to 46.4
+``cbus1_``      30.5 to 45.5     ``dma1_``       46.5 to 89.8
+``cbus2_``      55.8 to 66.7     ``dma2_``       89.9 to 133.1
+``cbus3_``      66.8 to 88.0     ``dma3_``       155.3 to 198.4
 ``cbus_``       88.0 to 113.6    ``dma4_``       3.1 to 63.4
 ``cbus4_``      113.7 to 134.9   ``scan_in``     63.5 to 66.9
-``cbus5_``      135.0 to 153.8   clock, reset,   67.0 to 67.5
+``cbus5_``      135.0 to 154.0   clock, reset,   67.0 to 67.5
                                  ``scan_en``,
                                  ``scan_clk``
 ``cbus6_``      156.2 to 165.4   ``scan_out``    67.6 to 71.1
-``cbus7_``      177.5 to 186.7   ``dma5_``       71.2 to 131.3
-``mem_``        17.6 to 125.5
+``cbus7_``      177.5 to 186.7   ``dma5_``       71.1 to 131.3
+``mem_``        18.6 to 116.0
 =============== ================ =============== ================
 
-``core_clk`` is on M4 at 67.50 um on the west edge (r09 views), about the
+``core_clk`` is on M4 at 67.50 um on the west edge (r10 views), about the
 middle of it, and the clock root sits at the middle of the die.
 
 Clocks
@@ -96,9 +97,9 @@ and late derates.
 ====================================================== ========== ========== ======
 figure                                                 SS         FF         run
 ====================================================== ========== ========== ======
-mean insertion delay, ``core_clk`` pin to registers    339.3 ps   194.9 ps   r09
-skew over the whole domain                             36.5 ps    22.4 ps    r09
-smallest stagger of adjacent groups in ``shift``       726 ps     373 ps     r09
+mean insertion delay, ``core_clk`` pin to registers    330.3 ps   195.3 ps   r10
+skew over the whole domain                             33.9 ps    21.4 ps    r10
+smallest stagger of adjacent groups in ``shift``       714 ps     368 ps     r10
 ====================================================== ========== ========== ======
 
 The smallest stagger lies between groups 2 and 3 at both corners.
@@ -189,7 +190,7 @@ configuration   every register back to its reset value. The SRAM contents stay,
 
 The testbench's reset run asserts reset in mid-traffic, holds it for three
 and for six cycles, and checks the first access on every port at edge 4. It
-passes in sign-off's bench run (r09).
+passes in sign-off's bench run (r10).
 
 Scan
 ----
@@ -208,7 +209,7 @@ group     chains      lengths (flops)         pins                     inverts
 3         18 to 23    801, chain 18 802       bits 23 to 18            all but 18
 ========= =========== ======================= ======================== ===========
 
-Chain lengths are from the chain file of the r09 views. The groups hold
+Chain lengths are from the chain file of the r10 views. The groups hold
 4,808, 4,807, 4,807 and 4,807 of the 19,229 scan flops, a quarter each. A
 chain of odd length returns its data inverted at ``scan_out``, so the test
 program expects the complement of what it shifted into the 19 chains of 801
@@ -231,7 +232,7 @@ next edge until that edge, counted from the mean arrival of the group clock
 that the pin's registers use (group 0 for ``scan_in``). The tester launches
 ``scan_in`` at the rising edge, and the lock-up latch passes it on at the
 falling edge, so there is no hold race at the scan pins. In ``shift`` hold has
-+31.8 ps at SS and +12.1 ps at FF, and setup +1,677.3 ps at SS (r09). The Liberty
++29.6 ps at SS and +11.9 ps at FF, and setup +1,679.0 ps at SS (r10). The Liberty
 model has no ``shift`` arcs, so shift at the chip is timed on the flat netlist
 with ``iocu_shift.sdc``.
 
@@ -258,24 +259,24 @@ at these places for the drop below to hold.
 The limit is 3% of each rail at 1.25 times the peak of each mode. Static drop
 scales with current, so sign-off judges 2.4% at the peak itself. The block's
 share of the 3% is its own drop at 1.25 times the peak, and what is left
-belongs to the chip's levels, since their drops add. The table gives the figures of r09 on the 0.7 V rail of the IR run.
+belongs to the chip's levels, since their drops add. The table gives the figures of r10 on the 0.7 V rail of the IR run.
 
 ============================= ================ ================
-figure (r09)                  functional peak  shift peak
+figure (r10)                  functional peak  shift peak
 ============================= ================ ================
-power                         46.43 mW         28.47 mW
-of which SRAMs                20.91 mW         20.00 mW
-of which clock                7.71 mW          1.37 mW
-current, power / 0.7 V        66.3 mA          40.7 mA
-IR drop, VDD and VSS          1.273%, 1.10%    1.169%, 1.011%
-drop at 1.25 x peak, VDD      1.59%            1.46%
+power                         45.66 mW         28.30 mW
+of which SRAMs                20.69 mW         20.00 mW
+of which clock                6.96 mW          1.21 mW
+current, power / 0.7 V        65.2 mA          40.4 mA
+IR drop, VDD and VSS          1.273%, 1.097%   1.177%, 1.016%
+drop at 1.25 x peak, VDD      1.59%            1.47%
 share of the 3%, VDD          53%              49%
 share of the 3%, VSS          46%              42%
 ============================= ================ ================
 
 The functional peak is the throughput workload (all DMA ports at full rate and
 every core requesting each cycle), and the shift peak random data in all
-chains at 100 MHz. In r09 both peaks of drop lie at the low byte-mask SRAM in
+chains at 100 MHz. In r10 both peaks of drop lie at the low byte-mask SRAM in
 the middle of the die, and the chip's levels may drop at most 1.41% of VDD
 (about 10 mV) at 1.25 times the functional peak.
 
@@ -289,8 +290,8 @@ back, and their pins face outward to the logic on either side.
 ============================== ====================== =================== ===================== =============
 instance (``u_data_path.``)    master                 buffer              lower-left corner     orientation
 ============================== ====================== =================== ===================== =============
-``u_buffer_high.u_macro``      ``fakeregfile_128x64`` write data          141.426, 2.160        N
-``u_buffer_low.u_macro``       ``fakeregfile_128x64`` write data          150.002, 2.160        FN
+``u_buffer_high.u_macro``      ``fakeregfile_128x64`` write data          135.864, 12.960       N
+``u_buffer_low.u_macro``       ``fakeregfile_128x64`` write data          144.386, 12.960       FN
 ``u_return_high.u_macro``      ``fakeregfile_128x64`` read return         155.628, 56.736       N
 ``u_return_low.u_macro``       ``fakeregfile_128x64`` read return         164.258, 56.736       FN
 ``u_slot_high.u_macro``        ``fakeregfile_64x64``  intervention lines  92.556, 93.456        N
@@ -299,7 +300,7 @@ instance (``u_data_path.``)    master                 buffer              lower-
 ``u_mask_low.u_macro``         ``fakeregfile_32x46``  byte masks          101.066, 52.128       FN
 ============================== ====================== =================== ===================== =============
 
-Places in um from the block's lower-left corner, in the final layout of r09.
+Places in um from the block's lower-left corner, in the final layout of r10.
 
 The kit gives these macros a typical-only Liberty (0.7 V, 25 C). Sign-off uses
 it at every corner with a 10% derate on the macro arcs, late for setup and
@@ -309,7 +310,7 @@ per 64x64 and per 32x46, 20 mW in all). Every figure that rests on these
 models is an estimate:
 
 * the block's internal slacks at every corner, such as the ``shift`` slacks
-  of r09 quoted above,
+  of r10 quoted above,
 * the power of both modes, the IR drop and the IR maps, and so the block's
   share of the 3%.
 
@@ -317,7 +318,7 @@ Of the hand-off views, the IR maps rest on the assigned power and the
 Liberty models' minimum period on the typical timing view. The LEF, the GDS,
 the netlist, the SPEF and the constraints do not rest on these models. No
 port path starts or ends at an SRAM (OpenSTA on the flat block of the r09
-views at SS), so the port arcs of the Liberty models rest on no SRAM arc.
+views at SS, whose netlist before layout is the one of r10), so the port arcs of the Liberty models rest on no SRAM arc.
 
 Layers and keep-outs
 --------------------
@@ -329,7 +330,7 @@ It also obstructs the threshold-voltage implant layers.
 
 Above M7 the LEF holds only the supply mesh, and every strap of it is a
 supply pin. ``VDD`` has 24 horizontal M8 straps and 36 vertical M9 straps,
-and ``VSS`` has 24 and 37 (r09 views). The chip can therefore join its grid
+and ``VSS`` has 24 and 37 (r10 views). The chip can therefore join its grid
 to the block on M8 or M9.
 
 Inside the block every macro has a halo of 2.16 um in x and 1.08 um in y, and
@@ -354,7 +355,7 @@ block's ``func`` constraints and a propagated clock, and adds back the arrival
 of the budgets' reference register, late for setup and early for hold. A
 difference above 20 ps fails.
 
-Results on the r09 views:
+Results on the r10 views:
 
 =========================================== ==============================================
 check                                       result
@@ -364,41 +365,42 @@ LEF size and pins                           201.69 x 134.46 um as in the DEF, al
                                             place, ``VDD`` and ``VSS`` present, PASS
 LEF layers                                  obstructions on M1 to M7 and the
                                             threshold-voltage layers only, PASS
-model at SS, 30 ports                       setup differences -8.0 to +2.9 ps, hold -8.3
-                                            to +6.3 ps, PASS
-model at FF, 30 ports                       setup differences -4.0 to +3.2 ps, hold -6.7
-                                            to +3.4 ps, PASS
-model timed from the pin                    hold on ``cbus6_req_valid`` at SS -283.3 ps,
-                                            against +33.4 ps counted from the registers
+model at SS, 31 ports                       setup differences -12.9 to +0.9 ps, hold
+                                            -7.2 to +7.1 ps, PASS
+model at FF, 31 ports                       setup differences -6.9 to +0.4 ps, hold -3.0
+                                            to +4.3 ps, PASS
+model timed from the pin                    hold on ``mem_rvalid`` at SS -261.3 ps,
+                                            against +46.5 ps counted from the registers
 LEF with ``cbus3_data[0]`` moved 0.576 um   FAIL on that pin, as intended
 LEF without ``mem_rready``                  FAIL on that pin, as intended
-SS model with ``cbus_resp_valid`` 10% slow  FAIL, setup -69.3 ps and hold +57.7 ps off,
+SS model with ``cbus_resp_valid`` 10% slow  FAIL, setup -62.2 ps and hold +52.1 ps off,
                                             as intended
 =========================================== ==============================================
 
-Most differences are 2 to 4 ps (99 of the 120 slacks compared). The largest
-are on the inputs ``cbus0_req_valid``, ``cbus4_req_valid``, ``dma0_rready``,
-``mem_rvalid`` and ``mem_rdata[96]``, where the model is up to 8.3 ps
-pessimistic. Elsewhere it is at most 3.4 ps optimistic, apart from hold on
-``mem_rdata[96]`` at SS, where it is 6.3 ps optimistic. The smallest hold
-slack at a port is +14.6 ps at FF, on ``cbus5_req_addr[25]`` in the flat block
-and +14.3 ps in the model.
+A negative difference means that the model gives less slack than the flat
+block. Of the 124 slacks compared, 94 differ by at most 2 ps. The largest
+differences are on the inputs ``mem_arready``, ``mem_rvalid``,
+``mem_rdata[53]``, ``cbus7_data[94]``, ``cbus7_req_valid`` and
+``dma3_wstrb[15]`` at SS, where the model is up to 12.9 ps pessimistic for
+setup and up to 7.1 ps optimistic for hold. The smallest hold slack at a port
+is +15.3 ps at FF, on ``mem_rdata[49]`` in the flat block and +19.3 ps in the
+model.
 
 What was not checked
 --------------------
 
-* The model at TT, and the model against the flat block on the other 4,452
+* The model at TT, and the model against the flat block on the other 4,451
   ports.
 * Timing in ``shift`` at the chip, and the shift arcs that the model lacks.
 * The GDS against the LEF, apart from both coming from the same final
-  database. DRC and LVS of the GDS are sign-off's (LVS passed in r09).
+  database. DRC and LVS of the GDS are sign-off's (both passed in r10).
 * The IR drop with the chip's grid, package and bump resistance. The block's
   figures take ideal sources at the bumps.
 * A tree builder at the chip reading the model's clock tree path.
-* The utilization target, which the placed layout of r09 misses at 58.4% of
+* The utilization target, which the placed layout of r10 misses at 58.4% of
   the core against 56% (51% to 57% allowed). The miss stands in
   ``signoff/pending``.
 * The constraint audit of the routed layout (sign-off's ``clocks``, ``sdc``,
-  ``constrained`` and ``exceptions``), which takes over 14 hours in ``shift`` (r07) and was stopped in the whole run of r09, and
+  ``constrained`` and ``exceptions``), which takes over 14 hours in ``shift`` (r07) and was stopped in the whole run of r10, and
   sign-off's ``rtl``, which fails on a fault of the command (see
   ``signoff/pending``).

@@ -386,25 +386,25 @@ late delay to the last flop of group g, counted from its tap. Then
 The spread L(g) - E(g) grows by the difference between the late and the early
 delay of a step with every step, so the gap shrinks from one pair of groups to
 the next and groups 2 and 3 bind. FF binds too, because the step is shortest
-there. On the extracted layout at FF a step of 18 cells is 658 ps early and
-777 ps late, the spread at tap 2 is 244 ps, t_e(3) is 124 ps and t_l(2) is
-161 ps, so the gap is 658 - 244 + 124 - 161 = 377 ps. Each cell adds about
+there. On the extracted layout of run r10 at FF a step of 18 cells is 664 ps
+early from tap 2 to tap 3, the spread at tap 2 is 245 ps, t_e(3) is 119 ps and
+t_l(2) is 170 ps, so the gap is 664 - 245 + 119 - 170 = 368 ps. Each cell adds about
 37 ps to the early step and 13 ps to the spread at tap 2, so about 24 ps to
 the gap. A step of 16 cells gave 317 ps, too close to the requirement for the
 trees of a later netlist, so we keep a margin of at least 60 ps at FF, which
 18 cells give.
 
 ============================================= ========== ==========
-gap between adjacent groups (ps)              SS         FF
+gap between adjacent groups (ps), run r10     SS         FF
 ============================================= ========== ==========
-groups 0 and 1                                1,326      653
-groups 1 and 2                                1,008      504
-groups 2 and 3 (smallest)                     733        377
-smallest, with the shared line derated once   1,277      621
+groups 0 and 1                                1,322      647
+groups 1 and 2                                1,029      512
+groups 2 and 3 (smallest)                     714        368
+smallest, with the shared line derated once   1,260      613
 ============================================= ========== ==========
 
-The smallest gap at FF is 77 ps above the requirement. Group 3's latest edge
-comes 5.1 ns after the ``scan_clk`` edge at SS, well inside the 10 ns period.
+The smallest gap at FF is 68 ps above the requirement. Group 3's latest edge
+comes 5.2 ns after the ``scan_clk`` edge at SS, well inside the 10 ns period.
 
 Each chain starts with a lock-up latch (``DLLx1``, transparent while its clock
 is low), placed at the chain's first flop and clocked from group root 0. In
@@ -672,7 +672,9 @@ the east and west edges use the horizontal layers M4 (48 nm) and M6 (64 nm).
 edge   contents                      pins    length                   sites at two tracks       use
 ====== ============================= ======= ======================== ========================= =========
 north  cores 0 to 7, shared outputs  1,556   201.7 um                 M5 2,100, M7 1,575         42%
-south  DMA ports 0 to 3              1,640   201.7 um                 M5 2,100, M7 1,575         45%
+south  DMA ports 0 to 3              1,640   179.7 um, 22.0 um kept   M5 1,870, M7 1,403         50%
+                                             free under the
+                                             write-data SRAMs
 west   DMA ports 4 and 5, scan,      872     134.5 um                 M4 1,400, M6 1,050         36%
        clock and reset
 east   memory port                   414     134.5 um                 M4 1,400, M6 1,050         17%
@@ -680,7 +682,7 @@ east   memory port                   414     134.5 um                 M4 1,400, 
 
 The block has 4,482 signal pins. On the die of run r02 each edge would fit on
 one layer (the south edge fills 78% of M5), but the pin placer is given both
-layers of each direction on every edge, which keeps each edge below half full.
+layers of each direction on every edge, which keeps each edge at most half full.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -68,9 +68,9 @@ tracks on all of them: two at the write-data pair's pin edges
 (``(149.9, 0.0)``), three in the north band (``(88.3, 124.8)``,
 ``(131.7, 121.4)``, ``(136.8, 126.5)``) and two in the middle
 (``(99.2, 17.1)``, ``(126.0, 100.9)``). Detailed routing ended with no
-violation. Zero overflow was not reached. ``doc/images/congestion_before.png``
-(r06) and ``congestion_after.png`` (i) show the guide demand over the free
-tracks of each gcell.
+violation. Zero overflow was not reached. ``doc/images/congestion_r06.png``
+shows the guide demand over the free tracks of each gcell before these
+changes; the map of option i was not kept.
 
 Hold at FF
 ----------
