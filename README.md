@@ -8,59 +8,69 @@ the cores and the DMA ports. It caches nothing. The block is one flat level,
 `iocu`, in SystemVerilog, taken to layout in ASAP7 at 850 MHz with
 staggered-shift scan and eight SRAM macros.
 
-The design is **not signed off**. The RTL was frozen again at commit 5867e6b
-for a new architecture, in which a tracker entry and its AXI ID are held only
-for the memory round trip, so the memory port moves one line every four
-cycles even at the longest allowed round trip. The whole sign-off run of its
-routed GDS (run r09, flow of commit 1fa4c65) ends SIGNOFF OPEN: 23 checks passed, and the five that did not are faults of
-the sign-off command listed in `signoff/pending` (`rtl`, whose register
-pairing fails on one array of the DMA ports while our own equivalence run
-proves the final netlist equal to the RTL, and the four checks of the
-constraint audit, which takes over 14 hours in `shift`).
-The figures below come from r09 unless another run is named; the runs are in
+This is release 1.0 of the block, and it is **not signed off**. Its figures
+come from run r10: `make signoff` on a clean checkout of commit d9f3e81
+(`build/` empty), which rebuilt the RTL frozen at commit 5867e6b from
+synthesis to GDS, ran the whole sign-off, the shift-peak run, the project's
+own checks and the hand-off views in 105 minutes. Since d9f3e81 only
+documents, run records, pictures and the text of one of our own rows in
+`signoff/pending` have changed, none of which changes a build step or a
+verdict. The whole sign-off run ends SIGNOFF OPEN: 22 checks passed,
+and the five that did not are faults of the sign-off command listed in
+`signoff/pending` (`rtl`, whose register pairing fails on one array of the
+DMA ports while our own equivalence run proves the final netlist equal to the
+RTL, and the four checks of the constraint audit, which takes over 14 hours
+in `shift`). Two targets of our own stay open as well: global routing ends
+10 edges over before detailed routing, and utilization at placement is 58.4%
+against 56%. Under the release bars (`signoff run signoff/iocu.toml
+--release`) on the same build, the five checks of the command's faults fail,
+since a pending row does not count there, and the other 24 pass (SIGNOFF
+FAIL). The runs are in
 `runs/`.
 
 ![placed design](doc/images/iocu_placed.png)
 
-Placed design (run r09): intervention SRAMs 40 rows below the north edge,
+Placed design (run r10): intervention SRAMs 40 rows below the north edge,
 byte-mask SRAMs in the middle with the tracker, read-return SRAMs east,
-write-data SRAMs on the south edge. The M6 and M7 wiring of the routed design
-is in `doc/images/iocu_final.png`, the global-route congestion before (r06)
-and after (r09) in `doc/images/congestion_before.png` and
-`doc/images/congestion_after.png`, and the IR drop maps in
-`doc/images/ir_func.png` and `doc/images/ir_shift.png`.
+write-data SRAMs 40 rows above the south edge between the pins of DMA ports 2
+and 3. The M6 and M7 wiring of the routed design is in
+`doc/images/iocu_final.png`, the global-route congestion of r06, r09 and r10
+in `doc/images/congestion_r06.png`, `congestion_r09.png` and
+`congestion_r10.png`, and the IR drop maps in `doc/images/ir_func.png` and
+`doc/images/ir_shift.png`.
 
 ## Targets and results
 
 Timing and power figures rest on the SRAMs' typical-only timing view (with a
-10% derate) and on their assigned power, so they are estimates.
+10% derate) and on their assigned power, so they are estimates. Every figure
+is from r10 (commit d9f3e81) unless the table names another run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock, both modes | 1.176 ns and 10 ns at SS, TT, FF, 5% OCV, 35/8 ps uncertainty | setup +84.0 ps (func, SS), hold +12.1 ps (FF, both modes), 42 of 42 slack items passed | r09 |
-| placed timing bar before the tree | WNS no worse than -59 ps | +97 ps | r09 |
-| throughput, workload run | at most 4.0 cycles per line | 3.128 | r09 |
-| throughput at the longest allowed round trip | at most 4.0 cycles per line | 4.000 (seed 1; seeds 2, 3 and 5 also 4.000, seed 4 4.005) | r09 |
-| static IR drop, functional peak | 2.4% of each rail | VDD 1.27%, VSS 1.10% | r09 |
-| static IR drop, shift peak | 2.4% of each rail | VDD 1.169%, VSS 1.011% | r09 |
-| power, functional and shift peak | | 46.43 mW and 28.47 mW (SRAMs 20.91 mW and 20.0 mW) | r09 |
-| placed cells | about 48,000 (limit 96,000) | 94,891 after the tree and repair, fill aside | r09 |
+| clock, both modes | 1.176 ns and 10 ns at SS, TT, FF, 5% OCV, 35/8 ps uncertainty | setup +50.4 ps (func, SS), hold +11.9 ps (FF, both modes), 42 of 42 slack items passed | r10 |
+| placed timing bar before the tree | WNS no worse than -59 ps | +90.1 ps (CI's clean build of d9f3e81) | r10 |
+| throughput, workload run | at most 4.0 cycles per line | 3.128 | r10 |
+| throughput at the longest allowed round trip | at most 4.0 cycles per line | 4.000 (seed 1; seeds 2, 3 and 5 also 4.000, seed 4 4.005) | r10, r09 |
+| static IR drop, functional peak | 2.4% of each rail | VDD 1.273%, VSS 1.097% | r10 |
+| static IR drop, shift peak | 2.4% of each rail | VDD 1.177%, VSS 1.016% | r10 |
+| power, functional and shift peak | | 45.66 mW and 28.30 mW (SRAMs 20.69 mW and 20.0 mW) | r10 |
+| placed cells | about 48,000 (limit 96,000) | 95,440 after the tree and repair, taps and fill aside | r10 |
 | tracker depth | 24 to 32 | 24 | RTL freeze |
-| utilization | 56% | 58.4% after placement in the frozen outline (open) | r09 |
+| utilization | 56% | 58.4% at placement in the frozen outline (open) | r10 |
 | outline | width 1.5 x height, frozen at RTL freeze | 201.69 x 134.46 um, core 197.37 x 130.14 um | first RTL freeze |
-| SLVT share | at most 35% of cells | 1.8% | r09 |
-| scan | 24 chains in 4 groups of 6, a quarter of the flops per group | 24 chains of 801 or 802, groups of 4,808 / 4,807 / 4,807 / 4,807 | r09 |
-| stagger between adjacent groups | at least 300 ps at SS and FF | 373 ps at FF, 726 ps at SS (smallest gaps, extracted) | r09 |
-| shift simulation through every chain | pass | pass on the final netlist | r09 |
-| no unknown control output after reset | pass | pass on the RTL, the synthesized and the final netlist | r09 |
-| equivalence with the RTL | proved | proved on the placed and the final netlist | r09 |
-| clock skew, whole domain | | 36.5 ps at SS, 22.4 ps at FF | r09 |
-| routing | no overflow, no DRC marker | 85 edges one track over after global route (open), 0 router violations, DRC passed | r09 |
-| bench, mutants, coverage | pass; 85% of 30, 70% of 20; 90% | 12 runs and 64 cases pass; 30 of 30 and 20 of 20; 99.87% of lines, 99.84% of branches | r09 |
-| crossings, structure, equiv, LVS | `signoff` | passed | r09 |
-| `rtl` | `signoff` | 1,008 registers reported as different in the DMA ports (open, tool) | r09 |
-| `clocks`, `sdc`, `constrained`, `exceptions` on the routed layout | `signoff` | not finished in `shift` (open, tool: over 14 hours, r07); in `func` alone every item passed on r06's layout in 3.4 hours; `signoff --early` passes `sdc`, `constrained` and `exceptions` on the placed layout in CI | r07, r09 |
-| hand-off views | LEF, Liberty, netlist, SPEF, SDC, chains, IR maps | built; LEF matches the DEF, models within 20 ps of the flat block at SS and FF | r09 |
+| SLVT share | at most 35% of cells | 1.3% | r10 |
+| scan | 24 chains in 4 groups of 6, a quarter of the flops per group | 24 chains of 801 or 802, groups of 4,808 / 4,807 / 4,807 / 4,807 | r10 |
+| stagger between adjacent groups | at least 300 ps at SS and FF | 368 ps at FF, 714 ps at SS (smallest gaps, extracted) | r10 |
+| shift simulation through every chain | pass | pass on the final netlist | r10 |
+| no unknown control output after reset | pass | pass on the RTL, the synthesized and the final netlist | r10 |
+| equivalence with the RTL | proved | proved on the placed and the final netlist | r10 |
+| clock skew, whole domain | | 33.9 ps at SS, 21.4 ps at FF | r10 |
+| routing | no overflow, no DRC marker | 10 edges one track over before detailed routing (open), 0 router violations, DRC passed | r10 |
+| bench, mutants, coverage | pass; 85% of 30, 70% of 20; 90% | 12 runs and 64 cases pass; 30 of 30 and 20 of 20; 99.87% of lines, 99.84% of branches | r10 |
+| crossings, structure, equiv, LVS | `signoff` | passed | r10 |
+| `rtl` | `signoff` | 1,008 registers reported as different in the DMA ports (open, tool) | r10 |
+| `clocks`, `sdc`, `constrained`, `exceptions` on the routed layout | `signoff` | not finished in `shift` (open, tool: over 14 hours, r07); in `func` alone every item passed on r06's layout in 3.4 hours; `signoff --early` passes `sdc`, `constrained` and `exceptions` on the placed layout in CI | r07, r10 |
+| hand-off views | LEF, Liberty, netlist, SPEF, SDC, chains, IR maps | built from a clean checkout; the LEF matches the final DEF, the SS and FF models are within 20 ps of the flat block on 31 ports (largest difference 12.9 ps), and each check fails on its bad input | r10 |
 
 ## RTL freeze
 
@@ -82,34 +92,41 @@ runs at or under four cycles a line, constraints for both modes, the flow from
 synthesis to GDS with a floorplan that places the SRAMs, pins and clock root,
 scan groups, chains and four group trees, hold repaired on the extracted
 layout, the stagger measured on the extracted layout, the hand-off views and
-their checks, and CI.
+their checks, the integration notes, and CI.
 
 Open, each with its figure in `signoff/pending`:
 
-- `clocks`, `sdc`, `constrained` and `exceptions` on the routed layout: the
-  audit behind them searches one port at a time, about 1.5 s an input in
+- `clocks`, `sdc`, `constrained` and `exceptions` on the routed layout (tool):
+  the audit behind them searches one port at a time, about 1.5 s an input in
   `func` and 8.5 to 9.6 s in `shift` on the routed layout (run r07), so its
-  `shift` pass takes over 14 hours; the whole run of r09 stopped it once every
-  other check had been judged. The `func` audit alone (`signoff/iocu_func.toml`) finished on r06's layout in
-  3.4 hours with every `func` item passed. `signoff --early` passes `sdc`,
-  `constrained` and `exceptions` on the placed layout in CI, and the stagger
-  check and clock report stand in for `clocks`;
-- `rtl`: the command numbers the bits of `slot_line` (`logic [39:6]` in an
-  unpacked array) from 0 on the RTL side, so 1,008 registers are paired with
-  the wrong partners. `make equivalence-final` proves the final netlist equal
-  to the RTL, and `equiv` and `gatesim` pass;
-- global route: 85 edges stay one track over after the router's repair
-  (M6 75, M4 6, M2 4), above the intervention pair and along the north band
-  where the 8:1 mux gathers the cores' data; detailed routing closes them with
+  `shift` pass takes over 14 hours; the whole run of r10 stopped it once every
+  other check had been judged. The `func` audit alone
+  (`signoff/iocu_func.toml`) finished on r06's layout in 3.4 hours with every
+  `func` item passed. `signoff --early` passes `sdc`, `constrained` and
+  `exceptions` on the placed layout in CI, and the stagger check and clock
+  report stand in for `clocks`;
+- `rtl` (tool): the command numbers the bits of `slot_line` (`logic [39:6]`
+  in an unpacked array) from 0 on the RTL side, so 1,008 registers are paired
+  with the wrong partners. `make equivalence-final` proves the final netlist
+  equal to the RTL, and `equiv` and `gatesim` pass;
+- global route: 10 edges stay one track over before detailed routing (56
+  after the first route), six over the write-data SRAMs, where their address
+  and half of their data cross the macros on M6, and four in the north band,
+  where the cores' data converge on the 8:1 mux. Sixteen floorplan trials in
+  r10 (r09: 35 edges) did not reach zero; the best left 7, within the spread
+  that small changes give, and was not adopted. Detailed routing ends with
   no violation;
 - utilization: 58.4% at placement against 56%, because the three tables added
   9% of standard-cell area after the outline was fixed;
 - the at-limit throughput has no margin: 4.000 is the exact optimum at a
   round trip of 4 x depth - 1, and one of five seeds gives 4.005;
-- the cell count after the tree and repair (94,891) is twice the plan's
-  48,000 and near the 96,000 limit, mostly the registered DMA ports and the
-  three tables;
-- CI takes about 73 minutes against the 20-minute aim, set by the `shift`
+- the cell count after the tree and repair (95,440) is twice the plan's
+  48,000 and 560 under the 96,000 limit, mostly the registered DMA ports and
+  the three tables;
+- setup at SS is +50.4 ps, on a 22-level path in the memory port whose launch
+  and capture flops lie in different clock groups (r09: +84.0 ps on an input
+  path);
+- CI takes about 78 minutes against the 20-minute aim, set by the `shift`
   audit of `signoff --early`.
 
 ## Use
@@ -126,9 +143,10 @@ synthesis and the flow through placement, then `signoff --early` on the
 placed DEF beside the rest: the testbench, its mutants and coverage through
 `signoff`, the flow's checks (constraints, floorplan, scan), the equivalence
 of the placed netlist with the RTL, and the scan shift and reset simulations
-with their bad inputs. On a clean clone of commit 19ae971 with an empty HOME it took 73 minutes
-on a loaded machine, most of them in the `shift` audit of `signoff --early`
-(about 65 minutes; r07 explains why the audit takes that long).
+with their bad inputs. On a clean clone of commit d9f3e81 with an empty HOME
+it took 78 minutes (4,651 s) on a machine that ran the release build beside
+it, most of them in the `shift` audit of `signoff --early` (about 66 minutes;
+r07 explains why the audit takes that long).
 `make model` runs the protocol models (outside CI; it needs Debian's `rumur`).
 
 `make signoff` rebuilds the design from a clean `build/` to GDS and runs the
@@ -138,10 +156,18 @@ its bad inputs, clock report, equivalence of the final netlist), `make
 handoff` and `make check-views`. Note that the whole sign-off run does not
 finish within a working day while the constraint audit in `shift` takes over
 14 hours (run r07); `signoff/iocu_func.toml` runs the audit of `func` alone.
+In the release build (r10) the audit's processes were stopped once every
+other check had been judged, which ends those four checks in an error and the
+run OPEN, and `make signoff` went on from there. `make grt` runs the flow to
+global routing, where a floorplan is judged.
 `make handoff` writes the GDS, abstract LEF, Liberty models for SS, TT and FF,
 netlist, SPEF, constraints for both modes, chain and group order and IR maps
 to `build/handoff`, and `make check-views` compares the LEF with the final
-DEF and the models with the flat block's port timing.
+DEF and the models with the flat block's port timing. Of these views the IR
+maps rest on the SRAMs' assigned power and the Liberty models' minimum period
+on their typical-only timing view, so both are estimates; the port arcs of the
+models, the LEF, GDS, netlist, SPEF and constraints do not rest on the SRAM
+models (see the integration notes, section SRAM macros).
 
 | folder | contents |
 |---|---|
