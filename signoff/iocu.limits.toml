@@ -87,9 +87,10 @@ max = 4.0
 figure = "bench_mem_cycles_per_line_at_limit"
 max = 4.0
 
-# outline fixed at RTL freeze from 56% utilization, width 1.5 x height:
-# die 201.69 x 134.46 um
+# outline fixed from 56% utilization at the RTL freeze of the three-table
+# architecture, width 1.5 x height, height rounded up to 0.54 um: die
+# 209.79 x 139.86 um; the range also admits 0.54 um less (208.98 x 139.32 um)
 [[goal]]
 figure = "die_area_um2"
-min = 27090
-max = 27150
+min = 29100
+max = 29400
