@@ -20,7 +20,7 @@ gatesyn ref --top iocu --threads 4 \
   --remove-port scan_out --findings "$work/ref/findings.txt" -o "$work/ref/ref.v" $sources
 
 # netlist copy with scan_out as an inner wire
-perl -0pe 's/^(module iocu \([^;]*?)\bscan_out,\s*/$1/m; s/^(module iocu \([^;]*?),\s*scan_out\)/$1)/m; s/^(\s*)output (\[23:0\] )scan_out;/$1wire $2scan_out;/m' \
+perl -0pe 's/^(module iocu\s*\([^;]*?)\bscan_out,\s*/$1/m; s/^(module iocu\s*\([^;]*?),\s*scan_out\)/$1)/m; s/^(\s*)output (\[23:0\] )scan_out;/$1wire $2scan_out;/m' \
   "$netlist" > "$work/net/iocu.v.new"
 mv "$work/net/iocu.v.new" "$work/net/iocu.v"
 
