@@ -428,7 +428,9 @@ module iocu_dma_port
   // write slots
   logic [WRITE_SLOTS-1:0] slot_busy;
   logic [WRITE_SLOTS-1:0] slot_done;
-  logic [39:6]            slot_line [WRITE_SLOTS];
+  // Line address bits 39 to 6, numbered from 0 so that each register bit
+  // keeps the same name in the RTL and the netlist
+  logic [33:0]            slot_line [WRITE_SLOTS];
   logic [2:0]             slot_burst [WRITE_SLOTS];
   logic [1:0]             slot_code [WRITE_SLOTS];
   logic                   free_slot_any;
