@@ -94,14 +94,14 @@ driver_lib    = $(CELL_LIBRARY)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
 check_lef     = FINAL_DEF=$(RESULTS)/6_final.def BLOCK_LEF=$(1) FLOW_HOME=$(FLOW_HOME) \
   $(VIEWER_EXE) -exit -no_init -no_splash -threads 4 $(IOCU_ROOT)/scripts/check_lef.tcl
 check_model   = MODEL_CORNER=$(1) MODEL_LIBS='$(call driver_lib,$(1))' MODEL_LIB=$(2) \
-  MODEL_NETLIST=$(HANDOFF)/iocu.v MODEL_SDC=$(HANDOFF)/iocu_func.sdc MODEL_TABLE=$(VIEWS_CHECK)/ports_$(1).txt \
+  MODEL_NETLIST=$(HANDOFF)/iocu.v MODEL_SDC=$(IOCU_ROOT)/constraints/func.sdc MODEL_TABLE=$(VIEWS_CHECK)/ports_$(1).txt \
   MODEL_TOP=$(VIEWS_CHECK)/iocu_top_$(1).v $(VIEWS_STA) $(IOCU_ROOT)/scripts/check_model.tcl
 
 .PHONY: check-views check-views-fails check-lef check-lef-fails check-model check-model-fails
 
-check-views: check-lef check-model
+check-views: check-lef check-model check-handoff-sdc
 
-check-views-fails: check-lef-fails check-model-fails
+check-views-fails: check-lef-fails check-model-fails check-handoff-sdc-fails
 
 check-lef:
 	$(call check_lef,$(HANDOFF)/iocu.lef)
@@ -119,10 +119,10 @@ check-lef-fails:
 # Port slacks of the flat block: the final netlist with its SPEF
 .PRECIOUS: $(VIEWS_CHECK)/ports_%.txt
 
-$(VIEWS_CHECK)/ports_%.txt: $(HANDOFF)/iocu.v $(HANDOFF)/iocu.spef $(HANDOFF)/iocu_func.sdc $(IOCU_ROOT)/scripts/port_timing.tcl
+$(VIEWS_CHECK)/ports_%.txt: $(HANDOFF)/iocu.v $(HANDOFF)/iocu.spef $(IOCU_ROOT)/constraints/func.sdc $(IOCU_ROOT)/scripts/port_timing.tcl
 	mkdir -p $(VIEWS_CHECK)
 	PORT_CORNER=$* PORT_LIBS='$(call views_libs,$*)' PORT_NETLIST=$(HANDOFF)/iocu.v PORT_SPEF=$(HANDOFF)/iocu.spef \
-	  PORT_SDC=$(HANDOFF)/iocu_func.sdc PORT_TABLE=$@.new $(VIEWS_STA) $(IOCU_ROOT)/scripts/port_timing.tcl \
+	  PORT_SDC=$(IOCU_ROOT)/constraints/func.sdc PORT_TABLE=$@.new $(VIEWS_STA) $(IOCU_ROOT)/scripts/port_timing.tcl \
 	  > $(VIEWS_CHECK)/ports_$*.log 2>&1 || { tail -5 $(VIEWS_CHECK)/ports_$*.log; exit 1; }
 	mv $@.new $@
 	tail -1 $(VIEWS_CHECK)/ports_$*.log

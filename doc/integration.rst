@@ -31,16 +31,27 @@ file                        contents
                             written in a session of its own
 ``iocu.v``                  final netlist, with scan chains, clock trees and repair cells
 ``iocu.spef``               parasitics extracted from the final layout
-``iocu_<mode>.sdc``         constraints of ``func`` and ``shift``, as sign-off reads them
+``iocu_<mode>.sdc``         constraints of ``func`` and ``shift``, resolved on the final
+                            layout so that they need no other file
 ``iocu_scan_chains.txt``    chain and group order, each chain from its lock-up latch
 ``ir_<mode>.png``           static IR drop maps of both modes
 =========================== ===============================================================
 
 The IR maps are drawn from the IR runs of the two sign-off runs (r10).
 
-Both constraint files source ``sdc.tcl``, which comes with the sign-off
-command and defines ``at_mean_arrival``. Timing the flat block again with
-them needs that file.
+Our own constraints in ``constraints/`` count the port budgets from the mean
+clock arrival at the registers, which a helper of the sign-off command works
+out in the timing session. The hand-off constraints are written from a timing
+session of the final layout with its extracted parasitics (``make handoff``,
+or ``make handoff-sdc`` for them alone). A first session at FF records how far
+each register's clock arrival lies from the mean there, and the session at SS
+writes the file. Each budget names one register as a plain reference pin, so
+the files read in any SDC timer without our tools. They hold plain SDC
+commands, one to a line, with the ports of each interface in one list and
+whole buses written as ``NAME[*]``. Their first line says that they are
+generated and by which script. For r10 they were written afterwards from the
+r10 layout with ``make handoff-sdc``, and the figures below that name them
+come from those files.
 
 Pins
 ----
@@ -146,6 +157,27 @@ The clock has 35 ps of setup and 8 ps of hold uncertainty, and every delay
 carries 5% OCV. So an input on the coherent bus may reach the pin at most
 590 ps after the block's registers see ``core_clk``, and must not change
 before they see it.
+
+In the hand-off constraints each budget counts from one register's clock pin,
+the one whose arrival lies nearest the mean at SS and at FF together (the
+larger of its two offsets is the smallest). The timer takes that pin's late
+arrival for setup and its early arrival for hold. Because the reference pins
+lie inside the block, these files time the flat block (final netlist and
+SPEF). The Liberty model counts from the block pin instead, as described under
+Clocks.
+
+========= =============== ==============================================================
+mode      clock           reference pin (r10)
+========= =============== ==============================================================
+``func``  ``core_clk``    ``u_tracker.g_field[10].stored_address[23]$_DFF_P_/CLK``
+``shift`` ``scan_group0`` ``u_dma_port0.w_main[123]$_DFFE_PP_/CLK``
+``shift`` ``scan_group1`` ``u_dma_port1.write_worst[5][1]$_DFFE_PP_/CLK``
+``shift`` ``scan_group2`` ``u_mem_port.beat_data[124]$_DFFE_PP_/CLK``
+``shift`` ``scan_group3`` ``u_dma_port2.beat_data[0][100]$_DFFE_PP_/CLK``
+========= =============== ==============================================================
+
+In r10 each of them lies within 0.04 ps of its clock's mean arrival at SS
+and at FF.
 
 ``scan_in`` and ``scan_out`` have no budget in ``func``, where ``scan_in`` is
 held at 0 and nothing samples ``scan_out``. The model still gives
@@ -340,7 +372,7 @@ keep-out around the block beyond its outline.
 Checks of the views
 -------------------
 
-``make check-views`` runs two checks on the views in ``build/handoff``, and
+``make check-views`` runs three checks on the views in ``build/handoff``, and
 ``make check-views-fails`` shows that each fails on a bad input.
 
 The LEF check (``scripts/check_lef.tcl``) reads the LEF beside the final DEF
@@ -386,12 +418,53 @@ setup and up to 7.1 ps optimistic for hold. The smallest hold slack at a port
 is +15.3 ps at FF, on ``mem_rdata[49]`` in the flat block and +19.3 ps in the
 model.
 
+The constraints check (``make check-handoff-sdc``, with ``scripts/sdc_slacks.tcl``
+and ``scripts/check_handoff_sdc.tcl``) times the final layout with its SPEF in
+each mode at SS and at FF, once with our constraints and once with the
+hand-off file. Every run is a session of its own with one corner loaded, as
+for the Liberty models. It compares the worst setup and hold slack of every path
+group, every port and every endpoint, and a difference above 3 ps fails. Our
+own constraints pick their reference register afresh at each corner, and two
+registers at the same mean arrival can differ in their early and late
+arrivals, so small differences are expected.
+``make check-handoff-sdc-fails`` adds a command that gives ``mem_rvalid``
+30 ps more input delay, on ``core_clk`` in ``func`` and on ``scan_group3`` in
+``shift``, whose budget binds setup there, and the check must fail on it.
+
+Results on the r10 layout, with the hand-off files written from it:
+
+================================ ======================================================
+run                              result
+================================ ======================================================
+``func`` at SS, 87,406 slacks    worst ``core_clk`` setup +37.8 ps and hold +30.3 ps
+                                 with both files, largest difference -1.45 ps, PASS
+``func`` at FF, 87,406 slacks    worst ``core_clk`` setup +334.6 ps with ours and
+                                 +333.5 ps with the hand-off's, hold +12.4 ps with
+                                 both, largest difference -1.16 ps, PASS
+``shift`` at SS, 87,462 slacks   worst setup +1,627.5 ps (``scan_group0``) and hold
+                                 +30.3 ps (``scan_group1``) with both files, largest
+                                 difference +0.35 ps, PASS
+``shift`` at FF, 87,462 slacks   worst setup +1,853.7 ps (``scan_group0``) and hold
+                                 +12.4 ps (``scan_group1``) with both files, largest
+                                 difference +0.05 ps, PASS
+``func``, ``mem_rvalid`` +30 ps  FAIL on 130 slacks, setup at ``mem_rvalid``
+                                 -31.5 ps off, as intended
+``shift``, ``mem_rvalid`` +30 ps FAIL on 130 slacks, setup at ``mem_rvalid``
+                                 -29.9 ps off, as intended
+================================ ======================================================
+
+A negative difference means that the hand-off file gives less slack than
+ours. The differences are the offsets between the two reference registers'
+late and early arrivals, which move every budget of a clock alike. In
+``func`` at SS they are 1.45 ps late and 1.42 ps early.
+
 What was not checked
 --------------------
 
 * The model at TT, and the model against the flat block on the other 4,451
   ports.
 * Timing in ``shift`` at the chip, and the shift arcs that the model lacks.
+* The hand-off constraints at TT, and in a timer other than OpenSTA.
 * The GDS against the LEF, apart from both coming from the same final
   database. DRC and LVS of the GDS are sign-off's (both passed in r10).
 * The IR drop with the chip's grid, package and bump resistance. The block's

@@ -282,15 +282,25 @@ HANDOFF_WORK = $(FLOW_WORK)/handoff
 # The cell libraries are the platform's lists, which the flow's make expands
 corner_libs  = $$($(if $(filter SS,$(1)),WC,$(if $(filter TT,$(1)),TC,BC))_NLDM_LIB_FILES)
 
-.PHONY: handoff
+# Each mode's constraints as the timer reads them on the final layout, with
+# the budgets' reference registers as plain pin names. The run at FF records
+# the registers' clock arrivals there for the run at SS, which writes the file.
+HANDOFF_MODES = func shift
+handoff_sdc   = $(foreach corner,FF SS,\
+  $(FLOW) run OPENROAD_EXE=$(VIEWER_EXE) NUM_CORES=1 RUN_SCRIPT=$(IOCU_ROOT)/flow/handoff_sdc.tcl \
+    RUN_LOG_NAME_STEM=7_handoff_sdc_$(1)_$(corner) HANDOFF_CORNER=$(corner) \
+    HANDOFF_SOURCE_SDC=$(IOCU_ROOT)/constraints/$(1).sdc HANDOFF_DEF=$(RESULTS)/6_final.def \
+    HANDOFF_SPEF=$(RESULTS)/6_final.spef HANDOFF_OFFSETS=$(HANDOFF_WORK)/$(1)_FF_offsets.txt \
+    HANDOFF_SDC=$(HANDOFF)/iocu_$(1).sdc > /dev/null &&) true
+
+.PHONY: handoff handoff-sdc
 
 handoff: final
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/iocu.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/iocu.v
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/iocu.spef
-	cp $(IOCU_ROOT)/constraints/func.sdc $(HANDOFF)/iocu_func.sdc
-	cp $(IOCU_ROOT)/constraints/shift.sdc $(HANDOFF)/iocu_shift.sdc
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(mode)) &&) true
 	cp $(SCAN_VIEW) $(HANDOFF)/iocu_scan_chains.txt
 	python3 $(IOCU_ROOT)/scripts/ir_map.py $(IOCU_BUILD)/signoff/iocu/ir $(HANDOFF)/ir_func.png
 	python3 $(IOCU_ROOT)/scripts/ir_map.py $(IOCU_BUILD)/signoff/iocu_shift/ir $(HANDOFF)/ir_shift.png
@@ -303,3 +313,69 @@ handoff: final
 	    HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SDC=$(HANDOFF_WORK)/func_model.sdc \
 	    HANDOFF_SPEF=$(RESULTS)/6_final.spef HANDOFF_LIB=$(HANDOFF)/iocu_$(corner).lib > /dev/null &&) true
 	ls -l $(HANDOFF)
+
+# The constraints alone, on the final layout as it stands
+handoff-sdc:
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(mode)) &&) true
+
+# ---- check of the hand-off constraints ----
+# Every path group, port and endpoint of the final layout is timed once with
+# the project's constraints and once with the hand-off's, each in a session
+# of its own with one corner loaded, and the slacks must agree. The broken
+# copies move one input's setup budget.
+SDC_CHECK   = $(IOCU_BUILD)/views_check/sdc
+SDC_CORNERS = SS FF
+SDC_TABLES  = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(SDC_CORNERS),\
+  $(SDC_CHECK)/project_$(mode)_$(corner).txt $(SDC_CHECK)/handoff_$(mode)_$(corner).txt))
+BROKEN_PORT  = mem_rvalid
+BROKEN_CLOCK_func  = core_clk
+BROKEN_CLOCK_shift = scan_group3
+
+.PRECIOUS: $(SDC_CHECK)/%.txt
+
+# A table of slacks: the kind of constraints, mode, corner and SDC. Any
+# warning but the cell libraries' own (STA-1212) fails it, because a name
+# that matches nothing drops its constraint with a warning alone.
+define sdc_slacks
+$(SDC_CHECK)/$(1)_$(2)_$(3).txt: $(4) $(IOCU_ROOT)/scripts/sdc_slacks.tcl $(RESULTS)/6_final.def $(RESULTS)/6_final.spef
+	mkdir -p $(SDC_CHECK)
+	$(FLOW) run OPENROAD_EXE=$(VIEWER_EXE) NUM_CORES=1 RUN_SCRIPT=$(IOCU_ROOT)/scripts/sdc_slacks.tcl \
+	  RUN_LOG_NAME_STEM=sdc_$(1)_$(2)_$(3) SLACK_CORNER=$(3) SLACK_DEF=$(RESULTS)/6_final.def \
+	  SLACK_SPEF=$(RESULTS)/6_final.spef SLACK_SDC=$(4) SLACK_TABLE=$$@.new > $(SDC_CHECK)/$(1)_$(2)_$(3).log 2>&1 \
+	  || { tail -5 $(SDC_CHECK)/$(1)_$(2)_$(3).log; exit 1; }
+	! grep -E '\[(WARNING|ERROR)' $(SDC_CHECK)/$(1)_$(2)_$(3).log | grep -v STA-1212
+	mv $$@.new $$@
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(SDC_CORNERS),\
+  $(eval $(call sdc_slacks,project,$(mode),$(corner),$(IOCU_ROOT)/constraints/$(mode).sdc))\
+  $(eval $(call sdc_slacks,handoff,$(mode),$(corner),$(HANDOFF)/iocu_$(mode).sdc))\
+  $(eval $(call sdc_slacks,broken,$(mode),$(corner),$(SDC_CHECK)/broken_$(mode).sdc))))
+
+compare_sdc = tclsh $(IOCU_ROOT)/scripts/check_handoff_sdc.tcl $(SDC_CHECK)/project_$(1).txt $(SDC_CHECK)/$(2)_$(1).txt
+
+.PHONY: check-handoff-sdc check-handoff-sdc-fails
+
+check-handoff-sdc:
+	$(MAKE) --no-print-directory -j 2 -f $(firstword $(MAKEFILE_LIST)) $(SDC_TABLES)
+	failures=0; $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(SDC_CORNERS),\
+	  $(call compare_sdc,$(mode)_$(corner),handoff) || failures=1;)) exit $$failures
+
+# The broken copy gives one input 30 ps more input delay on one clock, in a
+# command of its own after the one that it overrides. In shift that is the
+# last group clock, whose budget binds setup.
+$(SDC_CHECK)/broken_%.sdc: $(HANDOFF)/iocu_%.sdc
+	mkdir -p $(SDC_CHECK)
+	cp $< $@
+	grep -m 1 -E '^set_input_delay .*get_clocks \{$(BROKEN_CLOCK_$*)\}.* -max .*[{ ]$(BROKEN_PORT)[} ]' $< \
+	  | awk '{ $$2 = $$2 + 30; sub(/\[get_ports \{.*\}\]$$/, "[get_ports {$(BROKEN_PORT)}]"); print }' >> $@
+	diff $< $@ | grep '^>'
+
+# The check must reject each mode's broken copy at SS
+check-handoff-sdc-fails:
+	$(MAKE) --no-print-directory -j 2 -f $(firstword $(MAKEFILE_LIST)) \
+	  $(foreach mode,$(HANDOFF_MODES),$(SDC_CHECK)/project_$(mode)_SS.txt $(SDC_CHECK)/broken_$(mode)_SS.txt)
+	$(foreach mode,$(HANDOFF_MODES),! $(call compare_sdc,$(mode)_SS,broken) > $(SDC_CHECK)/broken_$(mode)_SS.compare &&) true
+	grep -H -E '^(SDC|port +$(BROKEN_PORT) )' $(foreach mode,$(HANDOFF_MODES),$(SDC_CHECK)/broken_$(mode)_SS.compare)
+# ---- end of check of the hand-off constraints ----
