@@ -75,7 +75,7 @@ puts [format "Outline: core %.1f um2 at %.1f%%, die %.3f x %.3f um from this net
 # Since RTL freeze the die is the one derived then. A netlist that would
 # need a larger die is reported here, and the outline still stays.
 lassign $::env(IOCU_FROZEN_DIE) frozen_width frozen_height
-if {$die_width > $frozen_width || $die_height > $frozen_height} {
+if {$die_width > $frozen_width + 0.001 || $die_height > $frozen_height + 0.001} {
   puts [format "Outline: this netlist wants %.3f x %.3f um, over the frozen %.3f x %.3f um" \
     $die_width $die_height $frozen_width $frozen_height]
 }

@@ -1,8 +1,9 @@
 # SRAM places from the data flow
 #
 # Each buffer is a pair of macros that share one address (low and high 64
-# bits), placed back to back so that both pin edges face open logic: the
-# western macro as R0 (pins on its west edge), the eastern one mirrored (MY).
+# bits). Three pairs stand back to back so that both pin edges face open
+# logic: the western macro as R0 (pins on its west edge), the eastern one
+# mirrored (MY). The write-data pair faces west on both halves.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,6 +36,23 @@ proc sram_pair {master patterns} {
   utl::error FLW 902 "Expected two $master macros matching one of $patterns"
 }
 
+# Pin column offset from the west edge of an unmirrored macro, and the
+# origin and step of the M5 tracks, in dbu
+proc pin_column {master} {
+  set block [ord::get_db_block]
+  set pin_offset 0
+  foreach term [$master getMTerms] {
+    if {[$term getSigType] eq "SIGNAL"} {
+      set box [lindex [[lindex [$term getMPins] 0] getGeometry] 0]
+      set pin_offset [expr {([$box xMin] + [$box xMax]) / 2}]
+      break
+    }
+  }
+  set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+  set track_x [lrange [$tracks getGridX] 0 1]
+  return [list $pin_offset [lindex $track_x 0] [expr {[lindex $track_x 1] - [lindex $track_x 0]}]]
+}
+
 # Place a pair back to back about centre_x, with its lower edge at bottom_y.
 # Positions go on the site and row grid; place_macro then puts the pins on
 # their M4 tracks.
@@ -55,19 +73,7 @@ proc place_pair {pair centre_x bottom_y} {
   set master [[lindex $pair 0] getMaster]
   set width [$master getWidth]
 
-  # Pin column offset from the west edge of an unmirrored macro, in dbu
-  set pin_offset 0
-  foreach term [$master getMTerms] {
-    if {[$term getSigType] eq "SIGNAL"} {
-      set box [lindex [[lindex [$term getMPins] 0] getGeometry] 0]
-      set pin_offset [expr {([$box xMin] + [$box xMax]) / 2}]
-      break
-    }
-  }
-  set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
-  set track_x [lrange [$tracks getGridX] 0 1]
-  set track_origin [lindex $track_x 0]
-  set track_step [expr {[lindex $track_x 1] - [lindex $track_x 0]}]
+  lassign [pin_column $master] pin_offset track_origin track_step
 
   set site 54
   set nearest [expr {round(($centre_x * $dbu - $width) / $site)}]
@@ -103,6 +109,42 @@ proc place_pair {pair centre_x bottom_y} {
   }
 }
 
+# Place a pair side by side about centre_x, both unmirrored (pins west),
+# gap um apart, each on the nearest site with the M5 tracks 24 to 36 nm inside
+# its pins as in place_pair
+proc place_pair_apart {pair centre_x bottom_y gap} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[lindex $pair 0] getMaster]
+  set width [$master getWidth]
+
+  lassign [pin_column $master] pin_offset track_origin track_step
+
+  set site 54
+  set total [expr {2 * $width + round($gap * $dbu)}]
+  set starts [list [expr {round(($centre_x * $dbu - 0.5 * $total) / $site)}] \
+    [expr {round(($centre_x * $dbu + 0.5 * $total - $width) / $site)}]]
+  set bottom_y [expr {floor($bottom_y / 0.27 + 1e-6) * 0.27}]
+  foreach inst $pair nearest $starts {
+    set found 0
+    foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+      set x [expr {($nearest + $shift) * $site}]
+      set phase [expr {($x + $pin_offset - $track_origin) % $track_step}]
+      set inward [expr {($track_step - $phase) % $track_step}]
+      if {$inward >= 24 && $inward <= 36} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      utl::error FLW 904 "No site near [$inst getName] keeps the M5 tracks off its pins"
+    }
+    place_macro -macro_name [$inst getName] -location [list [expr {double($x) / $dbu}] $bottom_y] \
+      -orientation R0
+    $inst setPlacementStatus FIRM
+  }
+}
+
 proc pair_height {pair} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [expr {double([[[lindex $pair 0] getMaster] getHeight]) / $dbu}]
@@ -115,13 +157,12 @@ set read_return [sram_pair fakeregfile_128x64 {*u_return_* *read*}]
 
 # Intervention lines under the north edge, in its middle, where the eight
 # core data buses, the 8:1 mux and the snoop combiner meet.
-# The pair stands 40 rows below the core's north edge. Flush with it, the
-# shared cbus_ outputs above the pair and the core data that crosses to the
-# far half could pass only on M6 over the macros and in the core margin, and
-# run r06 overflowed M6 there. The channel is narrower than 14 um, so the
-# narrow-channel rule below keeps the placer's cells out of it and leaves it
-# to the router on M2 to M7.
-set north_channel 10.8
+# Half of each core's data crosses to the far macro, about 512 wires in all,
+# over the pair on M6 or in the channel above it. With the pair 40 rows down
+# that channel and the bands on either side of it overflowed (runs r10, r11),
+# so the pair stands 90 rows down and the channel is kept free of the
+# placer's cells for the router.
+set north_channel 24.3
 place_pair $intervention [expr {$core_llx + 0.5 * $core_width}] \
   [expr {$core_ury - $north_channel - [pair_height $intervention]}]
 
@@ -133,15 +174,19 @@ place_pair $attribute [expr {$core_llx + 0.5 * $core_width}] $attribute_y
 # Write data toward the south-east, between the DMA ports that fill it and
 # the memory port that drains it. The pair stands over the stretch of the
 # south edge that pins.tcl keeps free between the pins of DMA ports 2 and 3,
-# so each port's logic stays on its own side. Its address and half of its
-# data go on to the far macro. Flush with the core's edge, those wires and the
-# pins under the pair could only use M6 over the macros, which overflowed
-# (run r09). The pair therefore stands 40 rows up, and the narrow-channel
-# rule below leaves those rows to the router.
+# so each port's logic stays on its own side, and 40 rows up, with those rows
+# left to the router by the narrow-channel rule below.
+# Both halves face west, toward the write mux, with a gap between them. Back
+# to back (the western half R0, the eastern MY), the eastern half's write data
+# came in over both macros on M6 to its east pin column and met there the
+# western half's read data on its way to the write queue, one track more than
+# the column holds (runs r10, r11). Facing west, each half takes its inputs
+# on M4 at its own pin edge, and only read data crosses a macro.
 source [file join [file dirname [info script]] south_edge.tcl]
 lassign [south_hole 3.0] hole_west hole_east
 set south_channel 10.8
-place_pair $write_data [expr {0.5 * ($hole_west + $hole_east)}] [expr {$core_lly + $south_channel}]
+place_pair_apart $write_data [expr {0.5 * ($hole_west + $hole_east)}] [expr {$core_lly + $south_channel}] \
+  [write_pair_gap]
 
 # Read return toward the east middle, between the memory port and the DMA
 # read return and fill bus; the gap to the east edge holds the memory port
@@ -220,6 +265,12 @@ for {set i 0} {$i < [llength $keepouts]} {incr i} {
     }
   }
 }
+
+# Channel over the intervention pair, up to the core's north edge
+lassign [lindex $keepouts 0] x0 y0 x1 y1
+set north_free [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y1 * $dbu)}] \
+  [expr {round($x1 * $dbu)}] [expr {round($core_ury * $dbu)}]]
+$north_free setSoft
 
 # Pin escape along the north edge
 # The coherent bus brings about 1,550 pins to the north edge, eight to the

@@ -43,10 +43,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# outline frozen at RTL freeze: die 201.69 x 134.46 um, core margin 2.16 um
+# outline frozen at the RTL freeze of the three-table architecture: die
+# 209.79 x 139.86 um, core margin 2.16 um
 [[goal]]
 figure = "core_area_um2"
-max = 25690
+max = 27850
 
 # intended structure of the final netlist
 [[allow]]
