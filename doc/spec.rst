@@ -492,7 +492,14 @@ The plan estimated 13,000 flops and 48,000 cells at depth 32, on a
 157 x 104 um die. The design as built is far larger, mostly because of the DMA
 ports. The figures here are measured at depth 26 (run r02) unless they are
 marked as the plan's. The outline below was derived from the measured area
-and fixed at RTL freeze (commit "RTL freeze"). The floorplan script still
+and fixed at RTL freeze (commit "RTL freeze"), and derived again when the
+freeze was declared again for the three-table architecture (commit 5867e6b).
+One declaration changed after that freeze, with no change of function: the
+line addresses of a DMA port's write slots are numbered from 0 (address bits
+39 to 6), because the sign-off's register pairing numbers the bits of an
+unpacked array from 0 and met 1,008 registers with the wrong partners. The
+synthesized netlist is the same but for those registers' names. The floorplan
+script still
 derives the outline that each new netlist would need and reports it, but the
 die stays at the frozen size.
 
@@ -607,11 +614,152 @@ with ideal wires
 The block has about 5,600 cells more than at run r02. The three tables cost
 more than the tracker that they replace, and the DMA ports hold about 600 flops
 less, because a port no longer tracks tags. The standard-cell area is 941 um2 (9%) above the figure that the outline was
-frozen with. Sized as in the next section, it would need a core of about
-27,700 um2 at 56% utilization instead of 25,686 um2, or about 60% in the frozen
-outline. The slacks above are estimates before placement, and the paths from
+first frozen with, which gave 58.4% utilization at placement in that outline
+(run r10). The outline was therefore derived again from this netlist when the
+RTL freeze was declared again (next section). The slacks above are estimates before placement, and the paths from
 the memory port's pins depend on the memory port's registers staying near the
 east edge.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The plan's 48,000 placed cells came from its 13,000 flops at about 3.7 cells a
+flop. The layout of run r10 has 95,440 placed cells (taps and fill aside), 560
+under the limit of 96,000, at depth 24. The figures in this section come from
+the synthesized netlist of commit d9f3e81 (run r10, the same netlist as run
+r09) and the routed layout of run r10.
+
+Synthesis flattens the block, so only flops, clock gates, macros and the clock
+root keep their unit's instance name. We count every other cell with the unit
+of the nearest named cell that it drives, or, for the logic in front of an
+output pin, of the nearest named cell that drives it. A cell that drives
+several units at the same depth goes to the unit that it drives most. The
+buffers and tie cells that the layout adds are counted with units in the same
+way, while the clock tree and the cells at the chain heads are counted by
+kind. The tables come from::
+
+    python3 scripts/cells_by_unit.py --detail build/synth/iocu.v \
+        build/flow/results/asap7/iocu/base/6_final.def LEF...
+
+where LEF stands for the platform's RVT, LVT and SLVT cell LEF files and the
+three ``fakeregfile`` LEF files.
+
+The plan counted flops on rows of its own, so its cells are given here on those
+rows, at 48,000 / 13,000 cells a flop. The tracker row now stands for the three
+tables (snoop slots, tracker entries, return rows). The plan's coherent bus
+registers, data path and control rows are taken together, because the coherent
+bus registers now lie in the arbiter (request buffers), the snoop combiner
+(response samples) and the data path (core data). That group holds the data
+path, arbiter, snoop combiner, retry scheduler, DMA queue, configuration, clock
+root and reset.
+
+=========================== ======= ======= ======= ========= ======= ========
+plan's row                  planned planned flops   after     placed  over the
+                            flops   cells           synthesis         plan
+=========================== ======= ======= ======= ========= ======= ========
+DMA ports (six)             5,100   18,831  9,898   36,799    45,074  26,243
+tracker, now three tables   2,900   10,708  4,743   23,066    25,496  14,788
+data path and control       4,500   16,615  4,055   11,830    20,335  3,720
+memory port                 500     1,846   535     2,927     3,678   1,832
+clock tree                                                    782     782
+chain heads                                                   75      75
+total                       13,000  48,000  19,231  74,622    95,440  47,440
+=========================== ======= ======= ======= ========= ======= ========
+
+By unit, with the cells that the layout adds by kind ("kept" counts the
+synthesized cells that are still in the layout):
+
+==================== ====== ========= ====== ======= ======= ======= ===== ======
+unit                 flops  after     kept   hold    repair  port    tie   placed
+                            synthesis        buffers buffers buffers cells
+==================== ====== ========= ====== ======= ======= ======= ===== ======
+DMA port 0           1,728  6,404     6,394  621     404     411     0     7,830
+DMA port 1           1,634  6,065     6,055  646     319     410     0     7,430
+DMA port 2           1,634  6,068     6,058  626     339     411     0     7,434
+DMA port 3           1,634  6,130     6,114  452     409     410     0     7,385
+DMA port 4           1,634  6,080     6,068  609     371     410     0     7,458
+DMA port 5           1,634  6,052     6,043  622     459     413     0     7,537
+snoop slots          1,487  11,107    11,026 69      891     52      0     12,038
+tracker              1,305  3,916     3,911  192     275     37      0     4,415
+return rows          1,951  8,043     7,988  251     771     33      0     9,043
+data path            2,708  6,336     6,261  4,805   967     1,177   440   13,650
+arbiter              638    2,091     2,091  448     139     295     0     2,973
+snoop combiner       119    435       435    38      15      31      0     519
+retry scheduler      329    1,738     1,732  6       65      1       0     1,804
+DMA queue            90     407       406    2       85      0       0     493
+configuration        152    742       679    4       124     0       0     807
+clock root and reset 19     81        81     1       4       1       2     89
+memory port          535    2,927     2,917  251     188     321     1     3,678
+clock tree                                                                 782
+chain heads                                  23      4                     75
+total                19,231 74,622    74,259 9,666   5,829   4,413   443   95,440
+==================== ====== ========= ====== ======= ======= ======= ===== ======
+
+The chain heads are the 24 lock-up latches and 24 scan-in buffers, with the
+hold and repair buffers between them.
+
+The plan gave each DMA port 850 flops, about one register on each channel. A
+port holds 1,634 (port 0 with the configuration window 1,728), because every
+AXI channel enters through a two-entry buffer of a main and a spare register
+(516 flops on AW, AR and W alone), read data leaves through a three-beat buffer
+(384 data flops), and the five write slots keep their line addresses. The
+ports synthesize at 3.7 cells a flop, as the plan assumed, so their whole
+excess after synthesis is flops. The layout adds 1,250 to 1,490 cells to each
+port, mostly a buffer on each of its 410 pins, 450 to 650 hold buffers and 320
+to 460 repair buffers.
+
+The plan had one tracker of 32 entries and 2,900 flops. The three tables that
+replaced it hold 16 snoop slots, 24 tracker entries and 32 return rows in 4,743
+flops, and the stage-3 match compares the granted line address with every
+slot, entry and row. They synthesize at 4.9 cells a flop, so they have more
+than twice the plan's cells before the layout adds anything. The layout adds
+2,430 cells here, most of them repair buffers (1,937).
+
+The data path and control hold 4,055 flops against the plan's 4,500 and
+synthesize at 2.9 cells a flop, because most of their flops are wide data
+registers (the eight 128-bit core data registers and the write and beat
+queues) whose logic is mostly a load multiplexer. They are the only group under
+the plan after synthesis. The layout adds 8,505 cells to them, most at the
+core data inputs, which carry 3,285 hold buffers. The data path also gets
+1,177 port buffers, nearly all on the 1,024 core data inputs and the 128-bit
+fill bus, and one tie cell for each of the 440 SRAM inputs that are held
+constant (mostly write masks).
+
+The memory port holds 535 flops, close to the plan's 500, but synthesizes at
+5.5 cells a flop. It keeps a beat count and a worst response for each of the
+24 IDs and reads them through 24-way multiplexers.
+
+Across the block the layout adds 21,181 cells and removes 363. The plan's
+3.7 cells a flop had no separate share for them, and they add 28% to the
+synthesized count:
+
+================================ ====== ==========================================
+cells added by the layout        count  notes
+================================ ====== ==========================================
+hold buffers after input pins    5,437  core data 3,285, DMA ports 1,764, other
+                                        coherent bus inputs 370, memory port 18
+hold buffers on scan paths       2,329  from a flop to the next flop's scan input
+other hold buffers               1,900
+repair buffers and inverters     5,829
+port buffers                     4,413  3,061 on inputs, 1,352 on outputs
+clock tree buffers               782
+tie cells                        443    440 of them at SRAM inputs
+lock-up latches, scan-in buffers 48
+synthesized cells removed        -363   by repair
+total                            20,818
+================================ ====== ==========================================
+
+An input may change at the mean clock arrival at the registers (its minimum
+input delay is 0), so an input register needs its hold time, the hold
+uncertainty and any lateness of its own clock as delay in front of it. That is
+where more than half of the hold buffers go. The swap to scan flops adds no
+cells, because ``SDFH`` contains its own scan multiplexer.
+
+The corrected plan is therefore 74,622 cells after synthesis and 95,440 placed
+cells at depth 24, against the requirement's estimate of about 48,000. Depth 24
+is the smallest at which both throughput runs hold the rate (see Tracker
+depth), and each further entry costs about 225 cells after synthesis, so the
+plan's depth of 32 would pass the limit.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
@@ -621,42 +769,49 @@ flop is later swapped for an ``SDFHx1`` (1.35 x 0.27 um), 0.0729 um2 larger
 than the ``DFFHQNx1`` it replaces, and repair (port buffers, sizing, the clock
 tree and hold buffers) gets 10% of the cell area after the swap. Synthesis
 counts the macros at their Liberty area, and the floorplan at their outlines.
+The figures below are those of the netlist of the three-table architecture,
+whose RTL freeze was declared again at commit 5867e6b, as the floorplan script
+prints them.
 
 ========================================== ===============================================
 item                                       area
 ========================================== ===============================================
-standard cells after synthesis             11,790 - 1,724 = 10,066 um2
-scan swap                                  17,590 x 0.0729 = 1,282 um2
-repair                                     0.10 x (10,066 + 1,282) = 1,135 um2
-taps                                       85 um2
+standard cells after synthesis             10,995 um2 (74,630 cells, 19,231 flops)
+scan swap                                  19,229 x 0.0729 = 1,402 um2
+repair                                     0.10 x (10,995 + 1,402) = 1,240 um2
+taps                                       103 um2
 4 x ``fakeregfile_128x64``                 4 x 8.36 x 33.6 = 1,123.6 um2
 2 x ``fakeregfile_64x64``                  2 x 8.36 x 28.0 = 468.2 um2
 2 x ``fakeregfile_32x46``                  2 x 6.08 x 16.8 = 204.3 um2
 macros                                     1,796 um2
-total                                      14,364 um2
-core at 56% utilization                    14,364 / 0.56 = 25,650 um2
+total                                      15,535 um2
+core at 56% utilization                    15,535 / 0.56 = 27,741 um2
 ========================================== ===============================================
 
-Utilization counts the macros. The die has width 1.5 times height and a core
-margin of 2.16 um on every side, and its height is rounded up to two rows
-(0.54 um). That gives a die of 201.69 x 134.46 um, with a core of
-197.37 x 130.14 = 25,686 um2 at 55.9%. The macros take 7% of the core. After
-placement (run r02) the core is 54.1% full, a little under the 56% that it is
-sized for.
+Two of the flops are the reset synchronizer's, which have no scan twin, so
+the swap counts 19,229. Utilization counts the macros. The die has width 1.5
+times height and a core margin of 2.16 um on every side, and its height is
+rounded up to two rows (0.54 um). That gives a die of 209.79 x 139.86 um
+(29,341 um2), with a core of 205.47 x 135.54 = 27,849 um2 at 55.8%. The macros
+take 6.4% of the core.
 
-At RTL freeze these figures were frozen:
+The first RTL freeze fixed a die of 201.69 x 134.46 um from 10,054 um2 of
+cells (68,856 cells, 17,592 flops). The three-table architecture added 941 um2
+of cells after it, and in that outline placement reached 58.4% (run r10).
+With the freeze declared again, the outline follows the netlist of that
+freeze:
 
 ============================================ ========================================
 item                                         frozen value
 ============================================ ========================================
-standard-cell area after synthesis           10,054 um2 (68,856 cells, 17,592 flops)
+standard-cell area after synthesis           10,995 um2 (74,630 cells, 19,231 flops)
 macro area                                   1,796 um2 at the LEF outlines
                                              (1,724 um2 in Liberty)
-die                                          201.69 x 134.46 um
-core                                         197.37 x 130.14 um, 25,686 um2
+die                                          209.79 x 139.86 um
+core                                         205.47 x 135.54 um, 27,849 um2
 ============================================ ========================================
 
-The sign-off configuration holds the core to 25,690 um2 as a goal.
+The sign-off configuration holds the core to 27,850 um2 as a goal.
 
 Pins per edge
 ~~~~~~~~~~~~~
@@ -671,13 +826,13 @@ the east and west edges use the horizontal layers M4 (48 nm) and M6 (64 nm).
 ====== ============================= ======= ======================== ========================= =========
 edge   contents                      pins    length                   sites at two tracks       use
 ====== ============================= ======= ======================== ========================= =========
-north  cores 0 to 7, shared outputs  1,556   201.7 um                 M5 2,100, M7 1,575         42%
-south  DMA ports 0 to 3              1,640   179.7 um, 22.0 um kept   M5 1,870, M7 1,403         50%
+north  cores 0 to 7, shared outputs  1,556   209.8 um                 M5 2,185, M7 1,639         41%
+south  DMA ports 0 to 3              1,640   173.3 um, 36.5 um kept   M5 1,805, M7 1,354         52%
                                              free under the
                                              write-data SRAMs
-west   DMA ports 4 and 5, scan,      872     134.5 um                 M4 1,400, M6 1,050         36%
+west   DMA ports 4 and 5, scan,      872     139.9 um                 M4 1,457, M6 1,093         34%
        clock and reset
-east   memory port                   414     134.5 um                 M4 1,400, M6 1,050         17%
+east   memory port                   414     139.9 um                 M4 1,457, M6 1,093         16%
 ====== ============================= ======= ======================== ========================= =========
 
 The block has 4,482 signal pins. On the die of run r02 each edge would fit on
@@ -808,14 +963,15 @@ east    memory port
 ======= ================================================================
 
 The data flow sets the macro places. Each pair splits a 128-bit row (or the
-92-bit mask row) in two halves, placed back to back. The macro pins are on one
-long edge in M4, and the orientations (R0 for the western half, MY for the
-eastern one) turn both pin edges outward to the logic on either side.
+92-bit mask row) in two halves. The macro pins are on one long edge in M4.
+Three pairs stand back to back, and the orientations (R0 for the western
+half, MY for the eastern one) turn both pin edges outward to the logic on
+either side. Both halves of the write-data pair face west, 14.5 um apart.
 
 =================== ========================== ===============================================
 pair                place                      reason
 =================== ========================== ===============================================
-intervention lines  40 rows below the north    all eight data buses arrive along the north
+intervention lines  90 rows below the north    all eight data buses arrive along the north
                     edge, in its middle        edge, and the combiner and the 8:1 mux sit
                                                around the pair
 write data          40 rows above the south    between DMA ports 0 to 3, which fill it, and
@@ -827,27 +983,34 @@ read return         east, middle               between the memory port that fill
                                                DMA read return and the fill bus that drain it
 =================== ========================== ===============================================
 
-The intervention pair stands 40 rows (10.8 um) below the core's north edge,
-and the placer keeps its cells out of those rows and out of the 10 rows along
-the north edge. The pins of the shared ``cbus_`` outputs above the pair, the
-core data that crosses to the far half and the turns of the 1,556 north pins
-then have M2 to M6 there, not only M6 over the macros (run r08).
+The intervention pair stands 90 rows (24.3 um) below the core's north edge,
+and the placer keeps its cells out of those rows above the pair and out of
+the 10 rows along the north edge. Half of each core's data goes to the far
+macro, about 512 wires in all, and they cross the pair on M6 or in that
+channel, together with the pins of the shared ``cbus_`` outputs above it and
+the turns of the 1,556 north pins. At 40 rows the channel and the bands on
+either side of it overflowed in global routing (runs r10 and r11).
 
 The write-data pair stands 40 rows above the core's south edge, over a
-stretch of the edge without pins, as wide as the pair and its halos. The
-pins of DMA ports 2 and 3 lie on either side, so each port's logic stays on
-its own side. The address and half of the data of each access still go to
-the far macro. With the pair flush with the edge, those wires and the pins
-under it could only use M6 over the macros, and global routing overflowed
-there (run r09). The rows under the pair are left to the router.
+stretch of the edge without pins, as wide as the pair with its gap and halos.
+The pins of DMA ports 2 and 3 lie on either side, so each port's logic stays
+on its own side. The rows under the pair are left to the router. The pair is
+filled from the write mux to its west and drained by the write queue to its
+east. Back to back, the eastern half's write data reached its east pin column
+over both macros on M6 and met there the western half's read data on its way
+to the write queue, one track more than the column holds (runs r10 and r11).
+Facing west, each half takes its inputs at its own pin edge on M4, the
+eastern half in the 14.5 um gap, where the placer also puts the tie cells of
+its write masks, and only read data crosses a macro.
 
 The pins are 24 nm squares in line with the macro's M4 supply bars, so where
 an M5 track passes just inside a pin column the router lands its via on the
 pin and reaches into the bars. Each pair therefore takes the site near its
 place, and the eastern half a gap of a few sites, at which the nearest M5
-track lies 24 to 36 nm inside the western pins and 30 to 36 nm inside the
-eastern ones. Those are the distances at which the routed layouts were clean
-(run r09).
+track lies 24 to 36 nm inside the west-facing pins and 30 to 36 nm inside the
+east-facing ones. Those are the distances at which the routed layouts were
+clean (run r09). Each half of the write-data pair takes its own nearest site
+with the west-facing distance.
 
 The tracker takes the middle of the die below the combiner, with a channel
 between the two so that the tracker's match logic and the eight intervention
