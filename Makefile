@@ -64,16 +64,26 @@ ci-checks:
 # The whole flow to GDS, the full sign-off with the functional peak, the
 # shift peak's power and IR drop, the project's own checks on the final
 # layout, and the hand-off views. Each sign-off run has a folder of its own.
+# The sign-off runs take hours for the constraint audit, so the layout checks
+# and the hand-off constraints run beside them.
+.PHONY: signoff-runs layout-checks
+
 signoff: final
+	$(MAKE) -j 2 signoff-runs layout-checks
+	$(MAKE) handoff
+	$(MAKE) -k -j 2 check-views
+
+signoff-runs:
 	$(SIGNOFF) run $(CONFIG) -j 8 --record --out $(IOCU_BUILD)/signoff/iocu
 	$(SIGNOFF) run signoff/iocu_shift.toml --only power,ir -j 8 --out $(IOCU_BUILD)/signoff/iocu_shift
+
+layout-checks:
 	$(MAKE) check-floorplan FLOORPLAN_STAGE=6_final
 	$(MAKE) check-scan shift-sim xsim-layout SCAN_STAGE=6_final
 	$(MAKE) check-stagger check-stagger-fails STAGGER_STAGE=6_final
 	$(MAKE) clock-report CLOCK_STAGE=6_final
 	$(MAKE) equivalence-final
-	$(MAKE) handoff
-	$(MAKE) -k check-views
+	$(MAKE) handoff-sdc
 
 # ---- checks of the hand-off views ----
 # The LEF against the final DEF, and the Liberty model of each sign-off corner

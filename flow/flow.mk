@@ -293,14 +293,20 @@ handoff_sdc   = $(foreach corner,FF SS,\
     HANDOFF_SPEF=$(RESULTS)/6_final.spef HANDOFF_OFFSETS=$(HANDOFF_WORK)/$(1)_FF_offsets.txt \
     HANDOFF_SDC=$(HANDOFF)/iocu_$(1).sdc > /dev/null &&) true
 
+HANDOFF_SDCS  = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/iocu_$(mode).sdc)
+
 .PHONY: handoff handoff-sdc
 
-handoff: final
+$(HANDOFF)/iocu_%.sdc: $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $(IOCU_ROOT)/constraints/%.sdc \
+  $(IOCU_ROOT)/flow/handoff_sdc.tcl
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(call handoff_sdc,$*)
+
+handoff: final $(HANDOFF_SDCS)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/iocu.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/iocu.v
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/iocu.spef
-	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(mode)) &&) true
 	cp $(SCAN_VIEW) $(HANDOFF)/iocu_scan_chains.txt
 	python3 $(IOCU_ROOT)/scripts/ir_map.py $(IOCU_BUILD)/signoff/iocu/ir $(HANDOFF)/ir_func.png
 	python3 $(IOCU_ROOT)/scripts/ir_map.py $(IOCU_BUILD)/signoff/iocu_shift/ir $(HANDOFF)/ir_shift.png
@@ -315,9 +321,7 @@ handoff: final
 	ls -l $(HANDOFF)
 
 # The constraints alone, on the final layout as it stands
-handoff-sdc:
-	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(mode)) &&) true
+handoff-sdc: $(HANDOFF_SDCS)
 
 # ---- check of the hand-off constraints ----
 # Every path group, port and endpoint of the final layout is timed once with
