@@ -1001,7 +1001,8 @@ over both macros on M6 and met there the western half's read data on its way
 to the write queue, one track more than the column holds (runs r10 and r11).
 Facing west, each half takes its inputs at its own pin edge on M4, the
 eastern half in the 14.5 um gap, where the placer also puts the tie cells of
-its write masks, and only read data crosses a macro.
+its write masks. The western macro is still crossed by its own read data and
+by the eastern half's write data, but not at a pin column.
 
 The pins are 24 nm squares in line with the macro's M4 supply bars, so where
 an M5 track passes just inside a pin column the router lands its via on the

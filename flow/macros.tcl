@@ -181,7 +181,8 @@ place_pair $attribute [expr {$core_llx + 0.5 * $core_width}] $attribute_y
 # came in over both macros on M6 to its east pin column and met there the
 # western half's read data on its way to the write queue, one track more than
 # the column holds (runs r10, r11). Facing west, each half takes its inputs
-# on M4 at its own pin edge, and only read data crosses a macro.
+# on M4 at its own pin edge, where no wires cross over the macro to other
+# pins.
 source [file join [file dirname [info script]] south_edge.tcl]
 lassign [south_hole 3.0] hole_west hole_east
 set south_channel 10.8
