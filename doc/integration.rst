@@ -1,7 +1,7 @@
 Painswick-IOCU integration notes
 ================================
 
-The IOCU is delivered as one hard block, ``iocu``, of 201.69 x 134.46 um in
+The IOCU is delivered as one hard block, ``iocu``, of 209.79 x 139.86 um in
 ASAP7, with 4,482 signal pins on its four edges, one functional clock
 (``core_clk``, 850 MHz), a scan clock for shift, one reset and eight SRAM
 macros inside. What it does at its pins is given in the interface
@@ -10,12 +10,13 @@ describe what the chip has to provide around it.
 
 The block is not signed off, and its open items stand in
 ``signoff/pending``. Each figure below names the run that made it, and the
-runs are recorded in ``runs/``. The hand-off views were written by ``make
-handoff`` in the release build, run r10, from a clean checkout of commit
-d9f3e81, which implements the RTL frozen at commit 5867e6b with a tracker
-depth of 24. The checks of the views (``make check-views``, section Checks of
-the views) ran on them, so their figures are marked "r10 views". The figures are kept in tables so that a new
-layout replaces them in one place.
+runs are recorded in ``runs/``. The layout is that of run r11, which built
+the RTL of commit de04e62 (tracker depth 24) with the floorplan of commit
+c45a19b to GDS, and the figures read from its final DEF are marked "r11
+layout". ``make handoff`` wrote the hand-off views from that layout, and the
+checks of the views (``make check-views``, section Checks of the views) ran
+on them, so their figures are marked "r11 views". The figures are kept in
+tables so that a new layout replaces them in one place.
 
 Hand-off views
 --------------
@@ -37,7 +38,7 @@ file                        contents
 ``ir_<mode>.png``           static IR drop maps of both modes
 =========================== ===============================================================
 
-The IR maps are drawn from the IR runs of the two sign-off runs (r10).
+The IR maps are drawn from the IR runs of the two sign-off runs (r11).
 
 Our own constraints in ``constraints/`` count the port budgets from the mean
 clock arrival at the registers, which a helper of the sign-off command works
@@ -49,9 +50,9 @@ writes the file. Each budget names one register as a plain reference pin, so
 the files read in any SDC timer without our tools. They hold plain SDC
 commands, one to a line, with the ports of each interface in one list and
 whole buses written as ``NAME[*]``. Their first line says that they are
-generated and by which script. For r10 they were written afterwards from the
-r10 layout with ``make handoff-sdc``, and the figures below that name them
-come from those files.
+generated and by which script. For r11 they were written from the r11
+layout by ``make handoff-sdc``, which ``make signoff`` runs beside the
+sign-off runs, and the figures below that name them come from those files.
 
 Pins
 ----
@@ -62,38 +63,38 @@ west edges. The pins of each interface keep to their own stretch of the edge,
 and no pin lies within 3 um of a corner.
 
 ====== ================================================ ======= ====================
-edge   interfaces, in order                             pins    layers (r10 views)
+edge   interfaces, in order                             pins    layers (r11 layout)
 ====== ================================================ ======= ====================
-north  cores 0 to 3, shared ``cbus_`` outputs,           1,556   M5 905, M7 651
+north  cores 0 to 3, shared ``cbus_`` outputs,           1,556   M5 894, M7 662
        cores 4 to 7, west to east
-south  DMA ports 0 to 3, west to east, none under the   1,640   M5 963, M7 677
+south  DMA ports 0 to 3, west to east, none under the   1,640   M5 955, M7 685
        write-data SRAMs
 west   DMA port 4, then clock, reset and scan, then     872     M4 511, M6 361
        DMA port 5, south to north
-east   memory port                                      414     M4 245, M6 169
+east   memory port                                      414     M4 238, M6 176
 ====== ================================================ ======= ====================
 
 Stretches along each edge, in um from the west end (north and south edges) or
-from the south end (east and west edges), r10 views:
+from the south end (east and west edges), r11 layout:
 
 =============== ================ =============== ================
 group           stretch          group           stretch
 =============== ================ =============== ================
-``cbus0_``      13.1 to 24.2     ``dma0_``       3.1 to 46.4
-``cbus1_``      30.5 to 45.5     ``dma1_``       46.5 to 89.8
-``cbus2_``      55.8 to 66.7     ``dma2_``       89.9 to 133.1
-``cbus3_``      66.8 to 88.0     ``dma3_``       155.3 to 198.4
-``cbus_``       88.0 to 113.6    ``dma4_``       3.1 to 63.4
-``cbus4_``      113.7 to 134.9   ``scan_in``     63.5 to 66.9
-``cbus5_``      135.0 to 154.0   clock, reset,   67.0 to 67.5
+``cbus0_``      14.0 to 25.1     ``dma0_``       3.1 to 44.7
+``cbus1_``      33.8 to 47.2     ``dma1_``       44.8 to 86.5
+``cbus2_``      59.0 to 69.4     ``dma2_``       86.7 to 128.3
+``cbus3_``      69.4 to 91.5     ``dma3_``       165.0 to 206.6
+``cbus_``       91.6 to 118.2    ``dma4_``       3.1 to 65.9
+``cbus4_``      118.3 to 140.4   ``scan_in``     66.0 to 69.6
+``cbus5_``      140.4 to 158.9   clock, reset,   69.6 to 70.2
                                  ``scan_en``,
                                  ``scan_clk``
-``cbus6_``      156.2 to 165.4   ``scan_out``    67.6 to 71.1
-``cbus7_``      177.5 to 186.7   ``dma5_``       71.1 to 131.3
-``mem_``        18.6 to 116.0
+``cbus6_``      162.5 to 171.8   ``scan_out``    70.3 to 73.9
+``cbus7_``      184.7 to 193.9   ``dma5_``       73.9 to 136.6
+``mem_``        22.3 to 130.8
 =============== ================ =============== ================
 
-``core_clk`` is on M4 at 67.50 um on the west edge (r10 views), about the
+``core_clk`` is on M4 at 70.19 um on the west edge (r11 layout), about the
 middle of it, and the clock root sits at the middle of the die.
 
 Clocks
@@ -108,9 +109,9 @@ and late derates.
 ====================================================== ========== ========== ======
 figure                                                 SS         FF         run
 ====================================================== ========== ========== ======
-mean insertion delay, ``core_clk`` pin to registers    330.3 ps   195.3 ps   r10
-skew over the whole domain                             33.9 ps    21.4 ps    r10
-smallest stagger of adjacent groups in ``shift``       714 ps     368 ps     r10
+mean insertion delay, ``core_clk`` pin to registers    330.2 ps   189.0 ps   r11
+skew over the whole domain                             34.0 ps    21.6 ps    r11
+smallest stagger of adjacent groups in ``shift``       715 ps     374 ps     r11
 ====================================================== ========== ========== ======
 
 The smallest stagger lies between groups 2 and 3 at both corners.
@@ -167,16 +168,16 @@ SPEF). The Liberty model counts from the block pin instead, as described under
 Clocks.
 
 ========= =============== ==============================================================
-mode      clock           reference pin (r10)
+mode      clock           reference pin (r11)
 ========= =============== ==============================================================
-``func``  ``core_clk``    ``u_tracker.g_field[10].stored_address[23]$_DFF_P_/CLK``
-``shift`` ``scan_group0`` ``u_dma_port0.w_main[123]$_DFFE_PP_/CLK``
-``shift`` ``scan_group1`` ``u_dma_port1.write_worst[5][1]$_DFFE_PP_/CLK``
-``shift`` ``scan_group2`` ``u_mem_port.beat_data[124]$_DFFE_PP_/CLK``
-``shift`` ``scan_group3`` ``u_dma_port2.beat_data[0][100]$_DFFE_PP_/CLK``
+``func``  ``core_clk``    ``u_tracker.g_field[3].stored_row[0]$_DFF_P_/CLK``
+``shift`` ``scan_group0`` ``u_dma_port1.write_data_done[3]$_DFFE_PP_/CLK``
+``shift`` ``scan_group1`` ``u_dma_port4.aw_main[35]$_DFFE_PP_/CLK``
+``shift`` ``scan_group2`` ``u_mem_port.mem_awaddr[19]$_DFFE_PP_/CLK``
+``shift`` ``scan_group3`` ``u_retry_scheduler.total_retries[105]$_DFFE_PP_/CLK``
 ========= =============== ==============================================================
 
-In r10 each of them lies within 0.04 ps of its clock's mean arrival at SS
+In r11 each of them lies within 0.39 ps of its clock's mean arrival at SS
 and at FF.
 
 ``scan_in`` and ``scan_out`` have no budget in ``func``, where ``scan_in`` is
@@ -222,7 +223,7 @@ configuration   every register back to its reset value. The SRAM contents stay,
 
 The testbench's reset run asserts reset in mid-traffic, holds it for three
 and for six cycles, and checks the first access on every port at edge 4. It
-passes in sign-off's bench run (r10).
+passes in sign-off's bench run (r11).
 
 Scan
 ----
@@ -241,7 +242,7 @@ group     chains      lengths (flops)         pins                     inverts
 3         18 to 23    801, chain 18 802       bits 23 to 18            all but 18
 ========= =========== ======================= ======================== ===========
 
-Chain lengths are from the chain file of the r10 views. The groups hold
+Chain lengths are from the chain file of the r11 layout. The groups hold
 4,808, 4,807, 4,807 and 4,807 of the 19,229 scan flops, a quarter each. A
 chain of odd length returns its data inverted at ``scan_out``, so the test
 program expects the complement of what it shifted into the 19 chains of 801
@@ -264,7 +265,7 @@ next edge until that edge, counted from the mean arrival of the group clock
 that the pin's registers use (group 0 for ``scan_in``). The tester launches
 ``scan_in`` at the rising edge, and the lock-up latch passes it on at the
 falling edge, so there is no hold race at the scan pins. In ``shift`` hold has
-+29.6 ps at SS and +11.9 ps at FF, and setup +1,679.0 ps at SS (r10). The Liberty
++31.8 ps at SS and +11.9 ps at FF, and setup +1,731.6 ps at SS (r11). The Liberty
 model has no ``shift`` arcs, so shift at the chip is timed on the flat netlist
 with ``iocu_shift.sdc``.
 
@@ -278,61 +279,63 @@ VSS along rows and columns and centred on the block, six of each rail. Each
 bump feeds the M9 straps of its own net under a 20 um square landing.
 
 ============ ============ ============ ============ ============
-y (um)       x 25.85      x 75.85      x 125.85     x 175.85
+y (um)       x 29.895     x 79.895     x 129.895    x 179.895
 ============ ============ ============ ============ ============
-117.23       VDD          VSS          VDD          VSS
-67.23        VSS          VDD          VSS          VDD
-17.23        VDD          VSS          VDD          VSS
+119.93       VDD          VSS          VDD          VSS
+69.93        VSS          VDD          VSS          VDD
+19.93        VDD          VSS          VDD          VSS
 ============ ============ ============ ============ ============
 
-Coordinates are from the block's lower-left corner. The chip's bumps must sit
-at these places for the drop below to hold.
+Coordinates are from the block's lower-left corner, for the outline of r11.
+The chip's bumps must sit at these places for the block's drop to hold.
 
 The limit is 3% of each rail at 1.25 times the peak of each mode. Static drop
 scales with current, so sign-off judges 2.4% at the peak itself. The block's
 share of the 3% is its own drop at 1.25 times the peak, and what is left
-belongs to the chip's levels, since their drops add. The table gives the figures of r10 on the 0.7 V rail of the IR run.
+belongs to the chip's levels, since their drops add. The table gives the figures of r11 on the 0.7 V rail of the IR run.
 
 ============================= ================ ================
-figure (r10)                  functional peak  shift peak
+figure (r11)                  functional peak  shift peak
 ============================= ================ ================
-power                         45.66 mW         28.30 mW
-of which SRAMs                20.69 mW         20.00 mW
-of which clock                6.96 mW          1.21 mW
-current, power / 0.7 V        65.2 mA          40.4 mA
-IR drop, VDD and VSS          1.273%, 1.097%   1.177%, 1.016%
-drop at 1.25 x peak, VDD      1.59%            1.47%
-share of the 3%, VDD          53%              49%
-share of the 3%, VSS          46%              42%
+power                         46.24 mW         28.51 mW
+of which SRAMs                20.87 mW         20.00 mW
+of which clock                7.44 mW          1.44 mW
+current, power / 0.7 V        66.1 mA          40.7 mA
+IR drop, VDD and VSS          1.259%, 1.164%   1.148%, 1.090%
+drop at 1.25 x peak, VDD      1.57%            1.44%
+share of the 3%, VDD          52%              48%
+share of the 3%, VSS          49%              45%
 ============================= ================ ================
 
 The functional peak is the throughput workload (all DMA ports at full rate and
 every core requesting each cycle), and the shift peak random data in all
-chains at 100 MHz. In r10 both peaks of drop lie at the low byte-mask SRAM in
-the middle of the die, and the chip's levels may drop at most 1.41% of VDD
+chains at 100 MHz. In r11 both peaks of drop lie at the low byte-mask SRAM in
+the middle of the die, and the chip's levels may drop at most 1.43% of VDD
 (about 10 mV) at 1.25 times the functional peak.
 
 SRAM macros
 -----------
 
 The eight macros are ASAP7 register files with one read and one write port,
-in pairs that split a row into two halves. The halves of a pair stand back to
-back, and their pins face outward to the logic on either side.
+in pairs that split a row into two halves. In three pairs the halves stand
+back to back, and their pins face outward to the logic on either side. Both
+halves of the write-data pair face west, 14.5 um apart, so each takes its
+write data at its own pin edge.
 
 ============================== ====================== =================== ===================== =============
 instance (``u_data_path.``)    master                 buffer              lower-left corner     orientation
 ============================== ====================== =================== ===================== =============
-``u_buffer_high.u_macro``      ``fakeregfile_128x64`` write data          135.864, 12.960       N
-``u_buffer_low.u_macro``       ``fakeregfile_128x64`` write data          144.386, 12.960       FN
-``u_return_high.u_macro``      ``fakeregfile_128x64`` read return         155.628, 56.736       N
-``u_return_low.u_macro``       ``fakeregfile_128x64`` read return         164.258, 56.736       FN
-``u_slot_high.u_macro``        ``fakeregfile_64x64``  intervention lines  92.556, 93.456        N
-``u_slot_low.u_macro``         ``fakeregfile_64x64``  intervention lines  101.186, 93.456       FN
-``u_mask_high.u_macro``        ``fakeregfile_32x46``  byte masks          94.770, 52.128        N
-``u_mask_low.u_macro``         ``fakeregfile_32x46``  byte masks          101.066, 52.128       FN
+``u_buffer_high.u_macro``      ``fakeregfile_128x64`` write data          131.112, 12.960       N
+``u_buffer_low.u_macro``       ``fakeregfile_128x64`` write data          153.954, 12.960       N
+``u_return_high.u_macro``      ``fakeregfile_128x64`` read return         162.216, 59.712       N
+``u_return_low.u_macro``       ``fakeregfile_128x64`` read return         170.738, 59.712       FN
+``u_slot_high.u_macro``        ``fakeregfile_64x64``  intervention lines  96.552, 85.344        N
+``u_slot_low.u_macro``         ``fakeregfile_64x64``  intervention lines  105.074, 85.344       FN
+``u_mask_high.u_macro``        ``fakeregfile_32x46``  byte masks          98.712, 54.576        N
+``u_mask_low.u_macro``         ``fakeregfile_32x46``  byte masks          104.954, 54.576       FN
 ============================== ====================== =================== ===================== =============
 
-Places in um from the block's lower-left corner, in the final layout of r10.
+Places in um from the block's lower-left corner, in the final layout of r11.
 
 The kit gives these macros a typical-only Liberty (0.7 V, 25 C). Sign-off uses
 it at every corner with a 10% derate on the macro arcs, late for setup and
@@ -342,7 +345,7 @@ per 64x64 and per 32x46, 20 mW in all). Every figure that rests on these
 models is an estimate:
 
 * the block's internal slacks at every corner, such as the ``shift`` slacks
-  of r10 quoted above,
+  of r11 quoted above,
 * the power of both modes, the IR drop and the IR maps, and so the block's
   share of the 3%.
 
@@ -361,8 +364,8 @@ no signal across the block and reaches every pin from outside the outline.
 It also obstructs the threshold-voltage implant layers.
 
 Above M7 the LEF holds only the supply mesh, and every strap of it is a
-supply pin. ``VDD`` has 24 horizontal M8 straps and 36 vertical M9 straps,
-and ``VSS`` has 24 and 37 (r10 views). The chip can therefore join its grid
+supply pin. ``VDD`` has 25 horizontal M8 straps and 38 vertical M9 straps,
+and ``VSS`` has 25 and 38 (r11 layout). The chip can therefore join its grid
 to the block on M8 or M9.
 
 Inside the block every macro has a halo of 2.16 um in x and 1.08 um in y, and
@@ -387,36 +390,38 @@ block's ``func`` constraints and a propagated clock, and adds back the arrival
 of the budgets' reference register, late for setup and early for hold. A
 difference above 20 ps fails.
 
-Results on the r10 views:
+Results on the r11 views:
 
 =========================================== ==============================================
 check                                       result
 =========================================== ==============================================
-LEF size and pins                           201.69 x 134.46 um as in the DEF, all 4,482
+LEF size and pins                           209.79 x 139.86 um as in the DEF, all 4,482
                                             signal pins on the same edge, layer and
                                             place, ``VDD`` and ``VSS`` present, PASS
 LEF layers                                  obstructions on M1 to M7 and the
                                             threshold-voltage layers only, PASS
-model at SS, 31 ports                       setup differences -12.9 to +0.9 ps, hold
-                                            -7.2 to +7.1 ps, PASS
-model at FF, 31 ports                       setup differences -6.9 to +0.4 ps, hold -3.0
-                                            to +4.3 ps, PASS
-model timed from the pin                    hold on ``mem_rvalid`` at SS -261.3 ps,
-                                            against +46.5 ps counted from the registers
+model at SS, 31 ports                       setup differences -10.9 to +2.6 ps, hold
+                                            -9.8 to +6.5 ps, PASS
+model at FF, 31 ports                       setup differences -3.3 to +2.8 ps, hold -6.3
+                                            to +2.9 ps, PASS
+model timed from the pin                    hold on ``mem_rvalid`` at SS -262.9 ps,
+                                            against +52.5 ps counted from the registers
 LEF with ``cbus3_data[0]`` moved 0.576 um   FAIL on that pin, as intended
 LEF without ``mem_rready``                  FAIL on that pin, as intended
-SS model with ``cbus_resp_valid`` 10% slow  FAIL, setup -62.2 ps and hold +52.1 ps off,
+SS model with ``cbus_resp_valid`` 10% slow  FAIL, setup -59.8 ps and hold +50.3 ps off,
                                             as intended
 =========================================== ==============================================
 
 A negative difference means that the model gives less slack than the flat
-block. Of the 124 slacks compared, 94 differ by at most 2 ps. The largest
-differences are on the inputs ``mem_arready``, ``mem_rvalid``,
-``mem_rdata[53]``, ``cbus7_data[94]``, ``cbus7_req_valid`` and
-``dma3_wstrb[15]`` at SS, where the model is up to 12.9 ps pessimistic for
-setup and up to 7.1 ps optimistic for hold. The smallest hold slack at a port
-is +15.3 ps at FF, on ``mem_rdata[49]`` in the flat block and +19.3 ps in the
-model.
+block. Of the 124 slacks compared, 110 differ by at most 3.3 ps. The other 14
+are all on inputs. At SS they are on ``mem_rid[1]``, ``cbus3_req_valid``,
+``cbus0_req_valid``, ``cbus7_req_addr[17]``, ``dma5_rready``, ``mem_rvalid``
+and ``mem_rdata[122]``, where the model is up to 10.9 ps pessimistic for
+setup, and for hold between 9.8 ps pessimistic and 6.5 ps optimistic. At FF
+they are the hold slacks of ``cbus0_req_valid``, ``cbus3_req_valid``,
+``dma5_rready`` and ``mem_rvalid``, 5.3 to 6.3 ps pessimistic. The smallest
+hold slack at a port is +21.6 ps at FF, on ``dma5_araddr[35]`` in the flat
+block and +18.6 ps in the model.
 
 The constraints check (``make check-handoff-sdc``, with ``scripts/sdc_slacks.tcl``
 and ``scripts/check_handoff_sdc.tcl``) times the final layout with its SPEF in
@@ -431,32 +436,41 @@ arrivals, so small differences are expected.
 30 ps more input delay, on ``core_clk`` in ``func`` and on ``scan_group3`` in
 ``shift``, whose budget binds setup there, and the check must fail on it.
 
-Results on the r10 layout, with the hand-off files written from it:
+Results on the r11 layout, with the hand-off files written from it:
 
 ================================ ======================================================
 run                              result
 ================================ ======================================================
-``func`` at SS, 87,406 slacks    worst ``core_clk`` setup +37.8 ps and hold +30.3 ps
-                                 with both files, largest difference -1.45 ps, PASS
-``func`` at FF, 87,406 slacks    worst ``core_clk`` setup +334.6 ps with ours and
-                                 +333.5 ps with the hand-off's, hold +12.4 ps with
-                                 both, largest difference -1.16 ps, PASS
-``shift`` at SS, 87,462 slacks   worst setup +1,627.5 ps (``scan_group0``) and hold
-                                 +30.3 ps (``scan_group1``) with both files, largest
-                                 difference +0.35 ps, PASS
-``shift`` at FF, 87,462 slacks   worst setup +1,853.7 ps (``scan_group0``) and hold
-                                 +12.4 ps (``scan_group1``) with both files, largest
-                                 difference +0.05 ps, PASS
-``func``, ``mem_rvalid`` +30 ps  FAIL on 130 slacks, setup at ``mem_rvalid``
-                                 -31.5 ps off, as intended
-``shift``, ``mem_rvalid`` +30 ps FAIL on 130 slacks, setup at ``mem_rvalid``
-                                 -29.9 ps off, as intended
+``func`` at SS, 87,406 slacks    worst ``core_clk`` setup +135.3 ps with ours and
+                                 +132.7 ps with the hand-off's, hold +31.8 ps with
+                                 both, 11,026 hold slacks differ by 3.34 ps, FAIL
+``func`` at FF, 87,406 slacks    worst ``core_clk`` setup +325.9 ps and hold +12.2 ps
+                                 with both files, largest difference -0.944 ps, PASS
+``shift`` at SS, 87,462 slacks   worst setup +1,699.7 ps with ours and +1,700.7 ps
+                                 with the hand-off's (``scan_group0``), hold +31.8 ps
+                                 (``scan_group0``) with both, largest difference
+                                 +1.075 ps, PASS
+``shift`` at FF, 87,462 slacks   worst setup +1,854.6 ps (``scan_group0``) and hold
+                                 +12.2 ps (``scan_group2``) with both files, largest
+                                 difference -1.046 ps, PASS
+``func``, ``mem_rvalid`` +30 ps  FAIL on 11,281 slacks, 255 more than the hand-off
+                                 file itself, setup at ``mem_rvalid`` -32.6 ps off
+``shift``, ``mem_rvalid`` +30 ps FAIL on 266 slacks, setup at ``mem_rvalid``
+                                 -28.9 ps off, as intended
 ================================ ======================================================
 
 A negative difference means that the hand-off file gives less slack than
 ours. The differences are the offsets between the two reference registers'
 late and early arrivals, which move every budget of a clock alike. In
-``func`` at SS they are 1.45 ps late and 1.42 ps early.
+``func`` at SS they are 2.57 ps late and 3.34 ps early, and the early offset
+is over the check's 3 ps, so the check fails on the hand-off ``func`` file
+at SS. With the hand-off file the hold slacks of 3,076 inputs, and of the
+6,622 endpoints whose worst hold path starts at them, are 3.34 ps smaller,
+and those of 1,328 outputs are 3.34 ps larger. Setup differs by at most
+2.57 ps. The smallest hold slack of an output is +116.4 ps with our
+constraints and +119.7 ps with the hand-off file. Because the file fails on
+its own at SS, its broken copy shows the check's response only in the 255
+setup slacks that the extra 30 ps moves.
 
 What was not checked
 --------------------
@@ -466,14 +480,11 @@ What was not checked
 * Timing in ``shift`` at the chip, and the shift arcs that the model lacks.
 * The hand-off constraints at TT, and in a timer other than OpenSTA.
 * The GDS against the LEF, apart from both coming from the same final
-  database. DRC and LVS of the GDS are sign-off's (both passed in r10).
+  database. DRC and LVS of the GDS are sign-off's (both passed in r11).
 * The IR drop with the chip's grid, package and bump resistance. The block's
   figures take ideal sources at the bumps.
 * A tree builder at the chip reading the model's clock tree path.
-* The utilization target, which the placed layout of r10 misses at 58.4% of
-  the core against 56% (51% to 57% allowed). The miss stands in
-  ``signoff/pending``.
 * The constraint audit of the routed layout (sign-off's ``clocks``, ``sdc``,
-  ``constrained`` and ``exceptions``), which takes over 14 hours in ``shift`` (r07) and was stopped in the whole run of r10, and
-  sign-off's ``rtl``, which fails on a fault of the command (see
+  ``constrained`` and ``exceptions``), which takes over 14 hours in ``shift``
+  (r07) and was stopped in the whole runs of r10 and r11 (see
   ``signoff/pending``).

@@ -2,8 +2,8 @@
 
 set corner $::env(MODEL_CORNER)
 
-# A correct model has differed by at most 10 ps at SS and FF. Twice that
-# still catches an arc that is 10% off at either corner.
+# A correct model has differed by up to 13 ps at SS and FF (runs r10, r11).
+# A limit of 20 ps still catches an arc that is 10% off at either corner.
 set tolerance 20.0
 
 # flat figures
