@@ -44,9 +44,11 @@ Our own constraints in ``constraints/`` count the port budgets from the mean
 clock arrival at the registers, which a helper of the sign-off command works
 out in the timing session. The hand-off constraints are written from a timing
 session of the final layout with its extracted parasitics (``make handoff``,
-or ``make handoff-sdc`` for them alone). A first session at FF records how far
-each register's clock arrival lies from the mean there, and the session at SS
-writes the file. Each budget names one register as a plain reference pin, so
+or ``make handoff-sdc`` for them alone). Our constraints count each budget
+from the register nearest the mean arrival, which they pick anew at each
+corner. A first session at FF records how far each register's early and late
+arrivals lie from those of the FF pick, and the session at SS writes the file
+with the register nearest both picks. Each budget names one register as a plain reference pin, so
 the files read in any SDC timer without our tools. They hold plain SDC
 commands, one to a line, with the ports of each interface in one list and
 whole buses written as ``NAME[*]``. Their first line says that they are
@@ -160,9 +162,10 @@ carries 5% OCV. So an input on the coherent bus may reach the pin at most
 before they see it.
 
 In the hand-off constraints each budget counts from one register's clock pin,
-the one whose arrival lies nearest the mean at SS and at FF together (the
-larger of its two offsets is the smallest). The timer takes that pin's late
-arrival for setup and its early arrival for hold. Because the reference pins
+the one whose early and late arrivals lie nearest those of the register that
+our constraints pick at SS and at FF (the largest of its four offsets is the
+smallest). The timer takes that pin's late arrival for setup and its early
+arrival for hold. Because the reference pins
 lie inside the block, these files time the flat block (final netlist and
 SPEF). The Liberty model counts from the block pin instead, as described under
 Clocks.
@@ -170,15 +173,16 @@ Clocks.
 ========= =============== ==============================================================
 mode      clock           reference pin (r11)
 ========= =============== ==============================================================
-``func``  ``core_clk``    ``u_tracker.g_field[3].stored_row[0]$_DFF_P_/CLK``
+``func``  ``core_clk``    ``u_dma_port4.aw_spare[1]$_DFFE_PP_/CLK``
 ``shift`` ``scan_group0`` ``u_dma_port1.write_data_done[3]$_DFFE_PP_/CLK``
-``shift`` ``scan_group1`` ``u_dma_port4.aw_main[35]$_DFFE_PP_/CLK``
+``shift`` ``scan_group1`` ``u_dma_port5.w_spare[96]$_DFFE_PP_/CLK``
 ``shift`` ``scan_group2`` ``u_mem_port.mem_awaddr[19]$_DFFE_PP_/CLK``
-``shift`` ``scan_group3`` ``u_retry_scheduler.total_retries[105]$_DFFE_PP_/CLK``
+``shift`` ``scan_group3`` ``u_dma_port3.walk_line[15]$_DFFE_PP_/CLK``
 ========= =============== ==============================================================
 
-In r11 each of them lies within 0.39 ps of its clock's mean arrival at SS
-and at FF.
+In r11 their early and late arrivals lie within 1.08 ps of those of our own
+picks at SS and FF (``core_clk`` 1.08 ps at SS and 0.38 ps at FF, the group
+clocks 0.67 ps or less).
 
 ``scan_in`` and ``scan_out`` have no budget in ``func``, where ``scan_in`` is
 held at 0 and nothing samples ``scan_out``. The model still gives
@@ -442,35 +446,32 @@ Results on the r11 layout, with the hand-off files written from it:
 run                              result
 ================================ ======================================================
 ``func`` at SS, 87,406 slacks    worst ``core_clk`` setup +135.3 ps with ours and
-                                 +132.7 ps with the hand-off's, hold +31.8 ps with
-                                 both, 11,026 hold slacks differ by 3.34 ps, FAIL
+                                 +135.8 ps with the hand-off's, hold +31.8 ps with
+                                 both, largest difference +1.085 ps, PASS
 ``func`` at FF, 87,406 slacks    worst ``core_clk`` setup +325.9 ps and hold +12.2 ps
-                                 with both files, largest difference -0.944 ps, PASS
-``shift`` at SS, 87,462 slacks   worst setup +1,699.7 ps with ours and +1,700.7 ps
+                                 with both files, largest difference +0.384 ps, PASS
+``shift`` at SS, 87,462 slacks   worst setup +1,699.7 ps with ours and +1,699.0 ps
                                  with the hand-off's (``scan_group0``), hold +31.8 ps
                                  (``scan_group0``) with both, largest difference
-                                 +1.075 ps, PASS
+                                 -0.670 ps, PASS
 ``shift`` at FF, 87,462 slacks   worst setup +1,854.6 ps (``scan_group0``) and hold
                                  +12.2 ps (``scan_group2``) with both files, largest
-                                 difference -1.046 ps, PASS
-``func``, ``mem_rvalid`` +30 ps  FAIL on 11,281 slacks, 255 more than the hand-off
-                                 file itself, setup at ``mem_rvalid`` -32.6 ps off
-``shift``, ``mem_rvalid`` +30 ps FAIL on 266 slacks, setup at ``mem_rvalid``
-                                 -28.9 ps off, as intended
+                                 difference +0.642 ps, PASS
+``func``, ``mem_rvalid`` +30 ps  FAIL on 250 slacks, setup at ``mem_rvalid`` 29.5 ps
+                                 off, as intended
+``shift``, ``mem_rvalid`` +30 ps FAIL on 266 slacks, setup at ``mem_rvalid`` 30.7 ps
+                                 off, as intended
 ================================ ======================================================
 
 A negative difference means that the hand-off file gives less slack than
-ours. The differences are the offsets between the two reference registers'
-late and early arrivals, which move every budget of a clock alike. In
-``func`` at SS they are 2.57 ps late and 3.34 ps early, and the early offset
-is over the check's 3 ps, so the check fails on the hand-off ``func`` file
-at SS. With the hand-off file the hold slacks of 3,076 inputs, and of the
-6,622 endpoints whose worst hold path starts at them, are 3.34 ps smaller,
-and those of 1,328 outputs are 3.34 ps larger. Setup differs by at most
-2.57 ps. The smallest hold slack of an output is +116.4 ps with our
-constraints and +119.7 ps with the hand-off file. Because the file fails on
-its own at SS, its broken copy shows the check's response only in the 255
-setup slacks that the extra 30 ps moves.
+ours. The differences are the offsets between the early and late arrivals of
+the hand-off's reference register and of the one that our constraints pick
+at that corner, which move every budget of a clock alike. The first files of
+r11, whose reference register was chosen by its mean arrival alone, failed in
+``func`` at SS: that register's early arrival lay 3.34 ps from the SS pick's,
+so 11,026 port hold slacks differed by 3.34 ps (output hold optimistic in the
+hand-off file). Choosing the register by its early and late arrivals against
+both picks removed the miss.
 
 What was not checked
 --------------------

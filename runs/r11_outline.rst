@@ -124,13 +124,13 @@ through the four group roots, and the group means differ by 11 ps or less
 (r10: 322.7 to 333.6 ps, r11: 320.5 to 332.6 ps at SS). We timed the r10
 path in a session of our own with and without the derates:
 
-=============================== ============ =========== ===========
-clock arrival                    launch (g3)  capture (g2) difference
-=============================== ============ =========== ===========
-without derates                  338.0 ps     323.0 ps     15.0 ps
-with the 5% early and late       354.9 ps     306.9 ps     48.0 ps
+============================ ============ ============= ===========
+clock arrival                launch (g3)  capture (g2)  difference
+============================ ============ ============= ===========
+without derates              338.0 ps     323.0 ps      15.0 ps
+with the 5% early and late   354.9 ps     306.9 ps      48.0 ps
 derates
-=============================== ============ =========== ===========
+============================ ============ ============= ===========
 
 Of the 48 ps, 15 ps are the two leaves' own arrivals (the launch leaf is one
 of group 3's latest, and group 3's root sits behind one more buffer of the
@@ -247,25 +247,30 @@ constraints of both modes written from timing sessions of the final layout
 - the model check passes at SS and FF (every port slack of the SS and FF
   models within 20 ps of the flat block; largest differences 9.5 ps at SS
   and 6.2 ps at FF, both on a core request valid),
-- the constraints check passes in ``func`` at FF (largest difference 0.94 ps)
-  and in ``shift`` at SS and FF (1.08 and 1.05 ps), and **fails in ``func``
-  at SS**: 11,026 of 87,406 slacks differ by more than 3 ps, all of them hold
-  slacks at ports, by 3.34 ps, larger at outputs and smaller at inputs with
-  the hand-off file::
+- the constraints check, as first written, passed in ``func`` at FF (largest
+  difference 0.94 ps) and in ``shift`` at SS and FF (1.08 and 1.05 ps), and
+  **failed in ``func`` at SS**: 11,026 of 87,406 slacks differed by more than
+  3 ps, all of them hold slacks at ports, by 3.34 ps::
 
     port   mem_wdata[88]                            hold     141.586    144.927      3.341  over
     port   mem_wready                               hold      63.354     60.012     -3.342  over
     SDC FAIL iocu_func.sdc against func.sdc at SS: 11026 of 87406 slacks differ by more than 3.0 ps
 
-  Our constraints count each budget from the mean clock arrival at the
-  registers, and the hand-off file from one register, chosen nearest that mean
-  at SS and FF (0.39 ps from it at SS). Its early arrival, which the timer
-  takes for hold, lies 3.34 ps from the mean that ours count from, so output
-  hold is 3.34 ps optimistic in the hand-off file. A choice by the early and
-  late arrivals separately was tried and gave pins 12 to 23 ps off, because
-  the derates spread them; it was dropped. The failure stays listed.
-- ``make check-views-fails`` rejects the moved pin, the missing pin, the
-  scaled model and the moved budget in both modes.
+  Our constraints count each budget from the register nearest the mean
+  arrival, which the sign-off helper picks anew at each corner, and the
+  hand-off file from one register chosen by its mean arrival alone. That
+  register's early arrival, which the timer takes for hold, lay 3.34 ps from
+  that of our SS pick. A choice by each register's early and late arrivals
+  against the mean itself gave registers 12 to 23 ps off, because the derates
+  spread them, and was dropped. The script now chooses the register whose
+  early and late arrivals lie nearest those of our own picks at SS and FF
+  (within 1.08 ps for ``core_clk``, 0.67 ps for the group clocks). With the
+  files written that way from this layout, the check passes in every mode and
+  corner: ``func`` at SS 1.085 ps and at FF 0.384 ps, ``shift`` at SS
+  -0.670 ps and at FF 0.642 ps. ``make check-handoff-sdc-fails`` rejects the
+  moved budget on 250 slacks in ``func`` and 266 in ``shift``.
+- ``make check-views-fails`` rejects the moved pin, the missing pin and the
+  scaled model (and, on the first files, the moved budget in both modes).
 
 Not run or not finished
 -----------------------
@@ -273,6 +278,4 @@ Not run or not finished
 - The constraint audit of the routed layout in both modes (stopped, see
   above); the four checks stay tool rows.
 - ``signoff run --release`` was not run on this build.
-- The hand-off constraints check fails in ``func`` at SS by 3.34 ps on port
-  hold slacks (see above).
 - Global routing still leaves 3 edges one track over before detailed routing.
