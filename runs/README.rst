@@ -20,6 +20,7 @@ r08  15578bf  GDS          +119     0        +14.0  8 edges   0     \-       86,
 r09  1fa4c65  sign-off     +84      0        +12.1  85 edges  0     14,077   94,891
 r10  d9f3e81  sign-off     +50      0        +11.9  56 edges  0     14,091   95,440
 r11  adcc4a3  sign-off     +138     0        +11.9  9 edges   0     14,129   95,091
+r12  2a7eb67  sign-off     +138     0        +11.9  9 edges   0     14,129   95,091
 ==== ======== ============ ======== ======== ====== ========= ===== ======== ========
 
 Records: `r01 <r01_first_synthesis.rst>`_ (first synthesis and the tracker
@@ -35,12 +36,14 @@ on the extracted layout and stagger, with the first freeze's RTL),
 sign-off), `r10 <r10_release.rst>`_ (the write-data channel and the release
 build from a clean checkout), `r11 <r11_outline.rst>`_ (the outline of the
 re-declared freeze, its floorplan trials, the audit's third attempt and a
-whole run). r08's commit is the RTL it started from; its flow is that of
-commit 6da15be without the SRAM pairs' pin-column rule. Cells in r03, r05,
-r06, r08 and r09 exclude the fill cells, in r09 also the taps, macros and
-445 tie cells, and r10 and r11 give sign-off's ``placed_cells``, which leaves out
-fill, taps and macros (95,336 in r09). Overflow counts
-tracks over up to r06 and edges over from r08, after the first global route
-in r09, r10 and r11 (35, 10 and 3 edges remain before detailed routing) and after
-the repairs' reroutes in r08. Area in r05, r06, r09, r10 and r11 is sign-off's
+whole run), `r12 <r12_release.rst>`_ (the release 1.1 build from a clean
+checkout, with the ``func`` audit run to its end and the release run).
+r08's commit is the RTL it started from; its flow is that of commit 6da15be
+without the SRAM pairs' pin-column rule. Cells in r03, r05, r06, r08 and r09
+exclude the fill cells, in r09 also the taps, macros and 445 tie cells, and
+r10 to r12 give sign-off's ``placed_cells``, which leaves out fill, taps and
+macros (95,336 in r09). Overflow counts tracks over up to r06 and edges over
+from r08, after the first global route in r09 to r12 (35, 10, 3 and 3 edges
+remain before detailed routing) and after the repairs' reroutes in r08. Area
+in r05, r06 and r09 to r12 is sign-off's
 ``cell_area_um2`` of the final layout, taps and tree included.
