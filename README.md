@@ -8,65 +8,69 @@ the cores and the DMA ports. It caches nothing. The block is one flat level,
 `iocu`, in SystemVerilog, taken to layout in ASAP7 at 850 MHz with
 staggered-shift scan and eight SRAM macros.
 
-This is release 1.0 of the block with the work of run r11 on top, and it is
-**not signed off**. Release 1.0 (run r10, commit d9f3e81) stays buildable
-from its commit. The figures below come from run r11: `make final` and the
-two sign-off runs with the project's own checks and the hand-off views, on
-the build of commit adcc4a3 (the RTL freeze of commit 5867e6b with the write
-slots' line addresses numbered from 0, in the outline that follows that
-freeze). The whole sign-off run ends SIGNOFF OPEN: 24 checks passed, `rtl`
-among them, and the four that did not are the checks of the constraint
-audit, a fault of the sign-off command listed in `signoff/pending` (its
-`shift` pass takes over a day on the routed layout, and the run was stopped
-once every other check had been judged). One target of our own stays open:
-global routing ends 3 edges one track over before detailed routing. The
-release run of this state, with the `func` audit run to its end, is still to
-come. Since adcc4a3 only documents, run records, pictures, the texts of
-`signoff/pending` and one comment of the floorplan script have changed, none
-of which changes a build step or a verdict. The runs are in `runs/`.
+This is release 1.1 of the block, and it is **not signed off**. Release 1.0
+(run r10, commit d9f3e81) stays buildable from its commit. The figures below
+come from run r12, the release build: commit 2a7eb67 cloned with an empty
+`build/` and built by `make signoff` (synthesis, the flow to GDS, the whole
+sign-off run, the project's own checks on the final layout, the shift-peak
+run, the hand-off views and their checks), and `signoff run
+signoff/iocu.toml --release` on the same build. It reproduced the layout of
+run r11 exactly. The whole sign-off run ends SIGNOFF OPEN: 24 checks passed,
+`rtl` among them, and the four that did not are the checks of the
+constraint audit, a fault of the sign-off command listed in
+`signoff/pending`. Their `func` audit ran to its end in 4.1 hours, but the
+`shift` audit needs about 17 hours for its first pass alone on the routed
+layout and was stopped, and the four checks end in its error. The release
+run ends SIGNOFF FAIL on those four checks alone, since a release admits
+nothing open (25 passed, the record of figures among them).
+One target of our own stays open: global routing ends 3 edges one track over
+before detailed routing. Since 2a7eb67 only the run record, the run table and
+this file have changed. The runs are in `runs/`.
 
 ![placed design](doc/images/iocu_placed.png)
 
-Placed design (run r11): intervention SRAMs 90 rows below the north edge
-with the rows above them left to the router, byte-mask SRAMs in the middle
-with the tracker, read-return SRAMs east, and the write-data SRAMs 40 rows
+Placed design (runs r11 and r12, the same layout): intervention SRAMs 90
+rows below the north edge with the rows above them left to the router,
+byte-mask SRAMs in the middle with the tracker, read-return SRAMs east, and the write-data SRAMs 40 rows
 above the south edge between the pins of DMA ports 2 and 3, both halves
 facing west. The M6 and M7 wiring of the routed design is in
 `doc/images/iocu_final.png`, the global-route congestion of r06, r09, r10 and
-r11 in `doc/images/congestion_r06.png` to `congestion_r11.png`, and the IR
+r11 in `doc/images/congestion_r06.png` to `congestion_r11.png` (r12's map is
+r11's pixel for pixel), and the IR
 drop maps in `doc/images/ir_func.png` and `doc/images/ir_shift.png`.
 
 ## Targets and results
 
 Timing and power figures rest on the SRAMs' typical-only timing view (with a
 10% derate) and on their assigned power, so they are estimates. Every figure
-is from r11 (commit adcc4a3) unless the table names another run.
+is from r12 (commit 2a7eb67) unless the table names another run; r12's
+layout and sign-off figures equal r11's.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock, both modes | 1.176 ns and 10 ns at SS, TT, FF, 5% OCV, 35/8 ps uncertainty | setup +138.2 ps (func, SS), hold +11.9 ps (FF, both modes), 42 of 42 slack items passed | r11 |
-| placed timing bar before the tree | WNS no worse than -59 ps | +151.7 ps (CI's clean build of adcc4a3) | r11 |
-| throughput, workload run | at most 4.0 cycles per line | 3.128 | r11 |
-| throughput at the longest allowed round trip | at most 4.0 cycles per line | 4.000 (seed 1; seeds 2, 3 and 5 also 4.000, seed 4 4.005) | r11, r09 |
-| static IR drop, functional peak | 2.4% of each rail | VDD 1.259%, VSS 1.164% | r11 |
-| static IR drop, shift peak | 2.4% of each rail | VDD 1.148%, VSS 1.090% | r11 |
-| power, functional and shift peak | | 46.24 mW and 28.51 mW (SRAMs 20.87 mW in the functional peak) | r11 |
-| placed cells | about 48,000 (limit 96,000); corrected plan 95,400 (specification, section Cells by unit) | 95,091 after the tree and repair, taps and fill aside | r11 |
+| clock, both modes | 1.176 ns and 10 ns at SS, TT, FF, 5% OCV, 35/8 ps uncertainty | setup +138.2 ps (func, SS), hold +11.9 ps (FF, both modes), 42 of 42 slack items passed | r12 |
+| placed timing bar before the tree | WNS no worse than -59 ps | +151.7 ps (CI's clean build of 2a7eb67) | r12 |
+| throughput, workload run | at most 4.0 cycles per line | 3.128 | r12 |
+| throughput at the longest allowed round trip | at most 4.0 cycles per line | 4.000 (seed 1; seeds 2, 3 and 5 also 4.000, seed 4 4.005) | r12, r09 |
+| static IR drop, functional peak | 2.4% of each rail | VDD 1.259%, VSS 1.164% | r12 |
+| static IR drop, shift peak | 2.4% of each rail | VDD 1.148%, VSS 1.090% | r12 |
+| power, functional and shift peak | | 46.24 mW and 28.51 mW (SRAMs 20.87 mW in the functional peak) | r12 |
+| placed cells | about 48,000 (limit 96,000); corrected plan 95,400 (specification, section Cells by unit) | 95,091 after the tree and repair, taps and fill aside | r12 |
 | tracker depth | 24 to 32 | 24 | RTL freeze |
-| utilization | 56% | 54.1% at placement | r11 |
+| utilization | 56% | 54.1% at placement | r12 |
 | outline | width 1.5 x height, from 56% at RTL freeze; die 29,100 to 29,400 um2 | 209.79 x 139.86 um (29,341 um2), core 205.47 x 135.54 um | RTL freeze of 5867e6b |
-| SLVT share | at most 35% of cells | 2.1% | r11 |
-| scan | 24 chains in 4 groups of 6, a quarter of the flops per group | 24 chains of 801 or 802, groups of 4,808 / 4,807 / 4,807 / 4,807 | r11 |
-| stagger between adjacent groups | at least 300 ps at SS and FF | 374 ps at FF, 715 ps at SS (smallest gaps, extracted) | r11 |
-| shift simulation through every chain | pass | pass on the final netlist | r11 |
-| no unknown control output after reset | pass | pass on the RTL, the synthesized and the final netlist | r11 |
-| equivalence with the RTL | proved | proved on the synthesized, the placed and the final netlist | r11 |
-| clock skew, whole domain | | 34.0 ps at SS, 21.6 ps at FF | r11 |
-| routing | no overflow, no DRC marker | 3 edges one track over before detailed routing (open), 0 router violations, DRC passed | r11 |
-| bench, mutants, coverage | pass; 85% of 30, 70% of 20; 90% | 16 of 16 bench items; 30 of 30 and 20 of 20; 99.87% of lines, 99.84% of branches | r11 |
-| crossings, structure, equiv, LVS, `rtl` | `signoff` | passed | r11 |
-| `clocks`, `sdc`, `constrained`, `exceptions` on the routed layout | `signoff` | stopped in both modes (open, tool: `shift` over a day, r07 and r11); in `func` alone every item passed on r06's layout in 3.4 hours; `signoff --early` passes `sdc`, `constrained` and `exceptions` on the placed layout in CI | r07, r11 |
-| hand-off views | LEF, Liberty, netlist, SPEF, SDC, chains, IR maps | built; the LEF matches the final DEF, the SS and FF models are within 9.5 ps of the flat block, the hand-off SDCs time as ours within 1.1 ps on every slack in both modes at SS and FF, and each check fails on its bad input | r11 |
+| SLVT share | at most 35% of cells | 2.1% | r12 |
+| scan | 24 chains in 4 groups of 6, a quarter of the flops per group | 24 chains of 801 or 802, groups of 4,808 / 4,807 / 4,807 / 4,807 | r12 |
+| stagger between adjacent groups | at least 300 ps at SS and FF | 374 ps at FF, 715 ps at SS (smallest gaps, extracted) | r12 |
+| shift simulation through every chain | pass | pass on the final netlist | r12 |
+| no unknown control output after reset | pass | pass on the RTL and the synthesized netlist (CI's run of 2a7eb67) and on the final netlist (r12) | r12 |
+| equivalence with the RTL | proved | proved on the final netlist (r12) and the placed netlist (CI's run of 2a7eb67); on the synthesized netlist in r11 | r12, r11 |
+| clock skew, whole domain | | 34.0 ps at SS, 21.6 ps at FF | r12 |
+| routing | no overflow, no DRC marker | 3 edges one track over before detailed routing (open), 0 router violations, DRC passed | r12 |
+| bench, mutants, coverage | pass; 85% of 30, 70% of 20; 90% | 16 of 16 bench items; 30 of 30 and 20 of 20; 99.87% of lines, 99.84% of branches | r12 |
+| crossings, structure, equiv, LVS, `rtl` | `signoff` | passed | r12 |
+| `clocks`, `sdc`, `constrained`, `exceptions` on the routed layout | `signoff` | open (tool): the `func` audit ran to its end (4.1 hours) but the four checks end in the error of the stopped `shift` audit, which had searched 344 of 4,423 ports of its first pass after 2.8 hours; `signoff --early` passes `sdc`, `constrained` and `exceptions` on the placed layout in CI | r07, r11, r12 |
+| hand-off views | LEF, Liberty, netlist, SPEF, SDC, chains, IR maps | built; the LEF matches the final DEF, the SS and FF models are within 10.9 ps of the flat block, the hand-off SDCs time as ours within 1.1 ps on every slack in both modes at SS and FF; each check failed on its bad input in r11 | r12, r11 |
 
 ## RTL freeze
 
@@ -92,19 +96,21 @@ that places the SRAMs, pins and clock root in the outline of the freeze,
 utilization at 56% or under, scan groups, chains and four group trees, hold
 repaired on the extracted layout, the stagger measured on the extracted
 layout, the `rtl` check, the hand-off views with constraints that stand alone
-and their checks, the integration notes, and CI.
+and their checks, the integration notes, CI, and the release build from a
+clean checkout (r12).
 
 Open, each with its figure in `signoff/pending` where it is a row there:
 
 - `clocks`, `sdc`, `constrained` and `exceptions` on the routed layout (tool):
-  the audit behind them searches one port at a time, about 1.5 s an input in
-  `func` and 8.5 to 16 s in `shift` on the routed layout (runs r07 and r11),
-  so its `shift` pass takes over 14 hours (about 28 by r11's count).
-  Disabling the scan flops' D checks in `shift`, the third attempt on its
-  graph (r11), left its 33.7 million arrivals the same and slowed each search,
-  so the constraints stay as they are. The `func` audit alone
-  (`signoff/iocu_func.toml`) finished on r06's layout in 3.4 hours with every
-  `func` item passed; in r11 it was stopped after 26 minutes. `signoff
+  the audit behind them searches one port at a time, twice (before and after
+  the path exceptions). In the release build (r12, sign-off version 1.6d)
+  its `func` pass ran to its end in 4.1 hours, but its `shift` pass had
+  searched 344 of the 4,423 ports of its first round after 2.8 hours, about
+  4.3 a minute, so it needs about 17 hours for that round alone; it was
+  stopped, and the four checks end in its error, which also leaves the
+  `func` items unjudged. Disabling the scan flops' D checks in `shift`, the
+  third attempt on its graph (r11), left its 33.7 million arrivals the same
+  and slowed each search, so the constraints stay as they are. `signoff
   --early` passes `sdc`, `constrained` and `exceptions` on the placed layout
   in CI, and the stagger check and clock report stand in for `clocks`;
 - global route: 3 edges stay one track over before detailed routing (9
@@ -121,9 +127,9 @@ Open, each with its figure in `signoff/pending` where it is a row there:
 - the bench's assertion that `scan_en` stays high through every shift, on
   which the `shift` hold exceptions between the group clocks rest, runs only
   in the `shift_power` test, which the bench command does not run;
-- CI takes about 66 minutes against the 20-minute aim, set by the `shift`
-  audit of `signoff --early` (64 minutes in r11's clean CI run); the third
-  attempt on its graph did not shorten it.
+- CI takes about 70 minutes against the 20-minute aim, set by the `shift`
+  audit of `signoff --early` (65 minutes in the clean CI run of 2a7eb67);
+  the third attempt on its graph did not shorten it.
 
 ## Use
 
@@ -139,9 +145,9 @@ synthesis and the flow through placement, then `signoff --early` on the
 placed DEF beside the rest: the testbench, its mutants and coverage through
 `signoff`, the flow's checks (constraints, floorplan, scan), the equivalence
 of the placed netlist with the RTL, and the scan shift and reset simulations
-with their bad inputs. On a clean clone of commit adcc4a3 with an empty HOME
-it took 66 minutes (3,945 s) on a machine that ran the r11 build beside it,
-most of them in the audit of `signoff --early` (64 minutes; r07 and r11
+with their bad inputs. On a clean clone of commit 2a7eb67 with an empty HOME
+it took 69 minutes (4,168 s) on a machine that ran the r12 build beside it,
+most of them in the audit of `signoff --early` (65 minutes; r07 and r11
 explain why the audit takes that long).
 `make model` runs the protocol models (outside CI; it needs Debian's `rumur`).
 
@@ -152,9 +158,10 @@ simulations, stagger and its bad inputs, clock report, equivalence of the
 final netlist) and the hand-off constraints, then `make handoff` and `make
 check-views`. Note that the whole sign-off run does not finish within a
 working day while the constraint audit in `shift` takes over 14 hours (runs
-r07 and r11); `signoff/iocu_func.toml` runs the audit of `func` alone. In r10
-and r11 the audit's processes were stopped once every other check had been
-judged, which ends those four checks in an error and the run OPEN. `make grt`
+r07, r11 and r12); `signoff/iocu_func.toml` runs the audit of `func` alone.
+In r10, r11 and r12 the `shift` audit's process was stopped once every other
+check had been judged (in r12 the `func` audit ran to its end), which ends
+those four checks in an error and the run OPEN. `make grt`
 runs the flow to global routing, where a floorplan is judged.
 `make handoff` writes the GDS, abstract LEF, Liberty models for SS, TT and FF,
 netlist, SPEF, constraints for both modes (written from the final timing
