@@ -1,14 +1,16 @@
 #!/bin/bash
 # Equivalence of a netlist with the RTL, in functional mode:
-#   tools/eqcheck.sh                      the synthesized netlist, in build/synth
+#   tools/eqcheck.sh                      the synthesized netlist, in synth/ of the build folder
 #   tools/eqcheck.sh NETLIST WORKDIR      another netlist (the placed one), in WORKDIR
+# The build folder is IOCU_BUILD, as make passes it, or build/.
 set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
-netlist=${1:-$root/build/synth/iocu.v}
-mkdir -p "${2:-$root/build/synth}"
-work=$(realpath "${2:-$root/build/synth}")
+build=${IOCU_BUILD:-$root/build}
+netlist=${1:-$build/synth/iocu.v}
+mkdir -p "${2:-$build/synth}"
+work=$(realpath "${2:-$build/synth}")
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
-views=$(realpath "$root/build/views")
+views=$(realpath "$build/views")
 
 mkdir -p "$work/ref" "$work/net" "$work/equivalence"
 
@@ -29,7 +31,7 @@ mv "$work/net/iocu.v.new" "$work/net/iocu.v"
 perl -0pi -e 's/(SDFHx1_ASAP7_75t_[A-Z]+ [^;]*?)\.SE\(([^)]*)\)\);/index($1, ".SI(") < 0 ? "$1.SE($2),\n    .SI(1\x27b0));" : "$1.SE($2));"/ge' "$work/net/iocu.v"
 
 # the job, with the views and the synthesis hints found from this folder
-sed -e "s|'\.\./views/|'$views/|" -e "s|hints: \['stages'\]|hints: ['$(realpath "$root/build/synth")/stages']|" \
+sed -e "s|'\.\./views/|'$views/|" -e "s|hints: \['stages'\]|hints: ['$(realpath "$build/synth")/stages']|" \
   "$root/tools/eqcheck.yaml" > "$work/job.yaml"
 
 cd "$work"

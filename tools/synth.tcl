@@ -17,7 +17,7 @@ foreach flavour {LVT RVT SLVT} {
   }
 }
 foreach master {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
-  read_liberty $root/build/views/${master}_SS.lib
+  read_liberty $build/views/${master}_SS.lib
 }
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef [glob $platform/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef]

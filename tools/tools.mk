@@ -12,19 +12,19 @@ SYNTHESIS_NETLIST = $(IOCU_BUILD)/synth/iocu.v
 
 $(SYNTHESIS_NETLIST): $(SYNTHESIS_SCRIPT) $(wildcard $(IOCU_ROOT)/rtl/*.sv) $(IOCU_ROOT)/constraints/func.sdc
 	mkdir -p $(dir $@)
-	cd $(IOCU_ROOT) && $(SYNTHESIS_EXE) $(SYNTHESIS_SCRIPT) > $(IOCU_BUILD)/synth/synth.log 2>&1 \
+	cd $(IOCU_ROOT) && IOCU_BUILD=$(IOCU_BUILD) $(SYNTHESIS_EXE) $(SYNTHESIS_SCRIPT) > $(IOCU_BUILD)/synth/synth.log 2>&1 \
 	  || { tail -30 $(IOCU_BUILD)/synth/synth.log; exit 1; }
 
 # Equivalence of the synthesized and the placed netlist with the RTL
 EQUIVALENCE_SCRIPT = $(IOCU_ROOT)/tools/eqcheck.sh
 
 equivalence-synth: $(SYNTHESIS_NETLIST)
-	$(EQUIVALENCE_SCRIPT) > $(IOCU_BUILD)/synth/equivalence.log 2>&1 \
+	IOCU_BUILD=$(IOCU_BUILD) $(EQUIVALENCE_SCRIPT) > $(IOCU_BUILD)/synth/equivalence.log 2>&1 \
 	  || { tail -5 $(IOCU_BUILD)/synth/equivalence.log; exit 1; }
 	tail -1 $(IOCU_BUILD)/synth/equivalence.log
 
 equivalence-place: placed-netlist
-	$(EQUIVALENCE_SCRIPT) $(PLACED_NETLIST) $(IOCU_BUILD)/equivalence_place > $(IOCU_BUILD)/equivalence_place/equivalence.log 2>&1 \
+	IOCU_BUILD=$(IOCU_BUILD) $(EQUIVALENCE_SCRIPT) $(PLACED_NETLIST) $(IOCU_BUILD)/equivalence_place > $(IOCU_BUILD)/equivalence_place/equivalence.log 2>&1 \
 	  || { tail -5 $(IOCU_BUILD)/equivalence_place/equivalence.log; exit 1; }
 	tail -1 $(IOCU_BUILD)/equivalence_place/equivalence.log
 
@@ -35,7 +35,7 @@ equivalence-final:
 	mkdir -p $(FINAL_EQUIVALENCE)/net
 	PLACED_ODB=$(RESULTS)/6_final.odb PLACED_NETLIST=$(FINAL_EQUIVALENCE)/net/iocu.v \
 	  $(LAYOUT_EXE) -exit -no_init $(IOCU_ROOT)/flow/write_netlist.tcl > $(FINAL_EQUIVALENCE)/write.log 2>&1
-	$(EQUIVALENCE_SCRIPT) $(FINAL_EQUIVALENCE)/net/iocu.v $(FINAL_EQUIVALENCE) > $(FINAL_EQUIVALENCE)/equivalence.log 2>&1 \
+	IOCU_BUILD=$(IOCU_BUILD) $(EQUIVALENCE_SCRIPT) $(FINAL_EQUIVALENCE)/net/iocu.v $(FINAL_EQUIVALENCE) > $(FINAL_EQUIVALENCE)/equivalence.log 2>&1 \
 	  || { tail -5 $(FINAL_EQUIVALENCE)/equivalence.log; exit 1; }
 	tail -1 $(FINAL_EQUIVALENCE)/equivalence.log
 
