@@ -51,8 +51,8 @@ port-search-time:
 # Everything that CI runs. The audit of signoff --early takes most of the
 # time, so it starts as soon as the placed layout exists, and the bench and
 # the other checks run beside it, one after another.
-CI_CHECKS = bench check check-floorplan check-floorplan-fails check-scan check-scan-fails \
-	equivalence-place shift-sim shift-sim-fails xsim xsim-fails
+CI_CHECKS = bench bench-scan-en-fails check check-floorplan check-floorplan-fails check-scan check-scan-fails \
+	equivalence-place shift-sim shift-sim-fails shift-sim-scan-en-fails xsim xsim-fails
 
 ci:
 	$(MAKE) place

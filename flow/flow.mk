@@ -175,8 +175,8 @@ RTL_SOURCES  = rtl/iocu_pkg.sv $(filter-out rtl/iocu_pkg.sv,$(patsubst $(IOCU_RO
 # voltages have the same logic, so simulation copies of a netlist use RVT.
 RVT_ONLY     = sed -E 's/(_ASAP7_75t_)(SL|L)\b/\1R/g'
 
-.PHONY: scan check-scan check-scan-fails shift-netlist shift-sim shift-sim-fails xsim xsim-fails xsim-layout check-stagger \
-  check-stagger-fails
+.PHONY: scan check-scan check-scan-fails shift-netlist shift-sim shift-sim-fails shift-sim-scan-en-fails \
+  bench-scan-en-fails xsim xsim-fails xsim-layout check-stagger check-stagger-fails
 
 scan: place
 	grep -E '^(summary|group)' $(SCAN_VIEW)
@@ -219,6 +219,30 @@ shift-sim-fails: $(SCAN_WORK)/chain_lengths.txt
 	! $(call simulate_netlist,scan_shift_tb,$(SCAN_WORK)/shift_swapped_links.log,-f $(SIM_CELLS) \
 	  $(SCAN_WORK)/iocu_swapped_links_rvt.v tests/cases/scan_shift_tb.sv +chains=$(SCAN_WORK)/chain_lengths.txt)
 	grep -E 'FAIL' $(SCAN_WORK)/shift_swapped_links.log
+
+# The shift simulation must reject scan_en low for one scan_clk period in the
+# middle of the shift
+SCAN_EN_MESSAGE = scan_en is 0 during the shift
+
+shift-sim-scan-en-fails: $(SCAN_WORK)/chain_lengths.txt shift-netlist
+	! $(call simulate_netlist,scan_shift_tb,$(SCAN_WORK)/shift_scan_en_low_$(SCAN_STAGE).log,-f $(SIM_CELLS) \
+	  $(SCAN_WORK)/iocu_$(SCAN_STAGE)_rvt.v tests/cases/scan_shift_tb.sv +chains=$(SCAN_WORK)/chain_lengths.txt \
+	  +drop_scan_en)
+	grep -m 1 '$(SCAN_EN_MESSAGE)' $(SCAN_WORK)/shift_scan_en_low_$(SCAN_STAGE).log
+
+# The bench on the RTL must reject the same fault in both of its runs that
+# shift. The bench gives its verdict in the log and not in the exit status, so
+# each log must hold BENCH FAIL and the assertion's message.
+BENCH_WORK = $(FLOW_WORK)/bench
+bench_scan_en_low = $(call simulate,iocu_tb,$(BENCH_WORK)/$(1)_scan_en_low.log,-f tb/models/models.f $(RTL_SOURCES) \
+  -f tb/iocu_tb.f +test=$(1) +drop_scan_en); \
+  grep -x 'BENCH FAIL' $(BENCH_WORK)/$(1)_scan_en_low.log && grep -m 1 '$(SCAN_EN_MESSAGE)' $(BENCH_WORK)/$(1)_scan_en_low.log
+
+bench-scan-en-fails:
+	mkdir -p $(BENCH_WORK)
+	rm -f $(BENCH_WORK)/*_scan_en_low.log
+	$(call bench_scan_en_low,reset)
+	$(call bench_scan_en_low,shift_power)
 
 # Control outputs known after reset, on the RTL and the synthesized netlist
 XSIM_WORK = $(FLOW_WORK)/xsim

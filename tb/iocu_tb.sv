@@ -892,6 +892,29 @@ module iocu_tb;
     return value;
   endfunction
 
+  // scan_en through every shift
+  // The shift constraints declare the paths between group clocks false for
+  // hold and leave the functional inputs of the scan flops untimed, which is
+  // safe only while scan_en stays 1 for the whole shift.
+  bit shifting = 0;
+
+  always @(scan_en or scan_clk)
+    if (shifting) begin
+      time_now_ns = $realtime;
+      assert (scan_en === 1'b1)
+      else fail($sformatf("scan_en is %b during the shift; it must stay 1 until the clocks stop", scan_en));
+    end
+
+  // failing input of that assertion
+  // With +drop_scan_en, scan_en falls while scan_clk is low before the middle
+  // rising edge of a shift, and rises again one scan_clk period later.
+  bit drop_scan_en = 0;
+
+  function automatic void scan_en_for_edge(int edge_number, int edges);
+    if (drop_scan_en)
+      scan_en = (edge_number != edges / 2 + 1);
+  endfunction
+
   // shift mode at the end of the run: both clocks stop low, scan_en rises, and
   // core_rst_n falls, so the reset reaches the outputs on scan_clk edges
   task automatic shift_mode_clocking();
@@ -908,6 +931,7 @@ module iocu_tb;
     #(5.0);
     start = handshake_outputs();
     scan_en = 1;
+    shifting = 1;
     #(5.0);
     core_rst_n = 0;
     #(5.0);
@@ -924,8 +948,10 @@ module iocu_tb;
       if (after_fall != before_fall)
         fail($sformatf("with scan_en high the ready and valid outputs changed at falling edge %0d of scan_clk (%h to %h)",
                        edge_number, before_fall, after_fall));
+      scan_en_for_edge(edge_number + 1, 4);
       #(4.0);
     end
+    shifting = 0;
     $display("RUN shift mode: outputs %h before reset, %h after four scan_clk edges, changed at %0d rising edges",
              start, handshake_outputs(), rising_changes);
     case_end();
@@ -933,16 +959,6 @@ module iocu_tb;
 
   // shift-power workload: random data into every chain at 100 MHz
   localparam int SHIFT_CYCLES = 2000;
-  bit shifting = 0;
-
-  // The shift constraints declare the paths between group clocks false for
-  // hold, which is safe only while scan_en stays 1 for the whole shift.
-  always @(scan_en or scan_clk)
-    if (shifting) begin
-      time_now_ns = $realtime;
-      assert (scan_en === 1'b1)
-      else fail($sformatf("scan_en is %b during the shift; it must stay 1 until the clocks stop", scan_en));
-    end
 
   task automatic run_shift_power();
     case_start("shift_power_random_chains");
@@ -957,6 +973,7 @@ module iocu_tb;
 
     // scan_in changes at the falling edge, half a period clear of the shift edge
     for (int shift = 0; shift < SHIFT_CYCLES; shift++) begin
+      scan_en_for_edge(shift + 1, SHIFT_CYCLES);
       scan_in = 24'($urandom);
       #(5.0);
       scan_clk = 1;
@@ -982,6 +999,7 @@ module iocu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
+    drop_scan_en = $test$plusargs("drop_scan_en");
     void'($value$plusargs("tracker_depth=%d", tracker_depth));
     read_cap = tracker_depth < 32 ? 3 : READ_CAP;
     void'($value$plusargs("power_up_edges=%d", power_up_edges));

@@ -75,6 +75,24 @@ module scan_shift_tb;
   int checked [CHAINS];
   bit failed;
 
+  // scan_en through the whole shift
+  // The shift constraints declare the paths between group clocks false for
+  // hold and leave the functional inputs of the scan flops untimed, which is
+  // safe only while scan_en stays 1 for the whole shift.
+  bit shifting = 1'b1;
+
+  always @(scan_en or scan_clk) begin
+    if (shifting) begin
+      assert (scan_en === 1'b1)
+      else $error("scan_en is %b during the shift; it must stay 1 until the clocks stop", scan_en);
+    end
+  end
+
+  // failing input of that assertion
+  // With +drop_scan_en, scan_en is low for the one scan_clk period that holds
+  // the middle rising edge of the shift.
+  bit drop_scan_en;
+
   initial begin
     logic [CHAINS-1:0] pattern;
     #1;
@@ -83,12 +101,16 @@ module scan_shift_tb;
       $fatal(1, "chains of %0d flops need more than %0d cycles", longest, MAX_CYCLES);
     end
     pattern = 24'h9e3779;
+    drop_scan_en = $test$plusargs("drop_scan_en");
 
     // The tester launches scan_in just after the rising edge and reads
     // scan_out just before the next one.
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(posedge scan_clk);
       #1;
+      if (drop_scan_en) begin
+        scan_en = (cycle != cycles / 2);
+      end
       sent[cycle] = pattern;
       scan_in = pattern;
       pattern = next_pattern(pattern);
@@ -96,6 +118,8 @@ module scan_shift_tb;
       seen[cycle + 1] = scan_out;
     end
     @(posedge scan_clk);
+    #1;
+    shifting = 1'b0;
 
     // A bit launched in cycle t passes the lock-up latch at the falling edge,
     // enters the first flop at edge t + 1 and leaves the last at edge t + L,
