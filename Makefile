@@ -64,14 +64,15 @@ ci-checks:
 # The whole flow to GDS, the full sign-off with the functional peak, the
 # shift peak's power and IR drop, the project's own checks on the final
 # layout, and the hand-off views. Each sign-off run has a folder of its own.
-# The sign-off runs take hours for the constraint audit, so the layout checks
-# and the hand-off constraints run beside them.
-.PHONY: signoff-runs layout-checks
+# The sign-off runs take hours for the constraint audit, so the layout checks,
+# the hand-off views with their checks and bad inputs, and the equivalence of
+# the synthesized netlist run beside them. The IR maps of the hand-off come
+# last, from the two runs.
+.PHONY: signoff-runs layout-checks view-checks
 
 signoff: final
-	$(MAKE) -j 2 signoff-runs layout-checks
+	$(MAKE) -k -j 2 signoff-runs layout-checks
 	$(MAKE) handoff
-	$(MAKE) -k -j 2 check-views
 
 signoff-runs:
 	$(SIGNOFF) run $(CONFIG) -j 8 --record --out $(IOCU_BUILD)/signoff/iocu
@@ -83,7 +84,12 @@ layout-checks:
 	$(MAKE) check-stagger check-stagger-fails STAGGER_STAGE=6_final
 	$(MAKE) clock-report CLOCK_STAGE=6_final
 	$(MAKE) equivalence-final
-	$(MAKE) handoff-sdc
+	$(MAKE) equivalence-synth
+	$(MAKE) view-checks
+
+view-checks:
+	$(MAKE) handoff-views
+	$(MAKE) -k -j 2 check-views check-views-fails
 
 # ---- checks of the hand-off views ----
 # The LEF against the final DEF, and the Liberty model of each sign-off corner

@@ -319,21 +319,25 @@ handoff_sdc   = $(foreach corner,FF SS,\
 
 HANDOFF_SDCS  = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/iocu_$(mode).sdc)
 
-.PHONY: handoff handoff-sdc
+.PHONY: handoff handoff-views handoff-sdc
 
 $(HANDOFF)/iocu_%.sdc: $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $(IOCU_ROOT)/constraints/%.sdc \
   $(IOCU_ROOT)/flow/handoff_sdc.tcl
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	$(call handoff_sdc,$*)
 
-handoff: final $(HANDOFF_SDCS)
+# The views come from the layout alone; the IR maps need both sign-off runs.
+handoff: handoff-views
+	python3 $(IOCU_ROOT)/scripts/ir_map.py $(IOCU_BUILD)/signoff/iocu/ir $(HANDOFF)/ir_func.png
+	python3 $(IOCU_ROOT)/scripts/ir_map.py $(IOCU_BUILD)/signoff/iocu_shift/ir $(HANDOFF)/ir_shift.png
+	ls -l $(HANDOFF)
+
+handoff-views: final $(HANDOFF_SDCS)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/iocu.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/iocu.v
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/iocu.spef
 	cp $(SCAN_VIEW) $(HANDOFF)/iocu_scan_chains.txt
-	python3 $(IOCU_ROOT)/scripts/ir_map.py $(IOCU_BUILD)/signoff/iocu/ir $(HANDOFF)/ir_func.png
-	python3 $(IOCU_ROOT)/scripts/ir_map.py $(IOCU_BUILD)/signoff/iocu_shift/ir $(HANDOFF)/ir_shift.png
 	$(FLOW) run RUN_SCRIPT=$(IOCU_ROOT)/flow/handoff_lef.tcl RUN_LOG_NAME_STEM=7_handoff_lef \
 	  HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_LEF=$(HANDOFF)/iocu.lef > /dev/null
 	sed '/set_driving_cell/d' $(IOCU_ROOT)/constraints/func.sdc > $(HANDOFF_WORK)/func_model.sdc
@@ -342,7 +346,6 @@ handoff: final $(HANDOFF_SDCS)
 	    HANDOFF_CORNER=$(corner) HANDOFF_LIBS='$(call corner_libs,$(corner)) $(wildcard $(SRAM_VIEWS)/*_$(corner).lib)' \
 	    HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SDC=$(HANDOFF_WORK)/func_model.sdc \
 	    HANDOFF_SPEF=$(RESULTS)/6_final.spef HANDOFF_LIB=$(HANDOFF)/iocu_$(corner).lib > /dev/null &&) true
-	ls -l $(HANDOFF)
 
 # The constraints alone, on the final layout as it stands
 handoff-sdc: $(HANDOFF_SDCS)
