@@ -98,3 +98,92 @@ if {$tree_built} {
   # group 3 to the earlier groups
   set_false_path -hold -from [get_clocks scan_group3] -to [get_clocks {scan_group0 scan_group1 scan_group2}]
 }
+
+# functional logic
+# With scan_en high every scan flop takes SI, every clock gate passes its clock
+# by SE, and the SRAMs' read and write enables are held low, so the scan flops'
+# D pins, the clock gates' ENA pins and the SRAMs' inputs hold checks that are
+# idle in shift. The timer keeps each register's arrivals apart on their way to
+# those checks, which made the constraint audit of the routed layout take over
+# 14 hours. So the logic that leads only to idle checks passes one path: each
+# gate there keeps its first input that is not constant in shift, and its
+# other inputs are disabled, as are the loads that registers, SRAMs and gates
+# on live paths send into it. A live path ends at a scan input, a lock-up
+# latch, the reset synchronizer, an output port, a clock-gating check or the
+# clock network. Every idle check keeps a clocked path, every input port
+# keeps all its paths, and so do the scan path with its hold buffers, the
+# trees and the reset bound. On the final layout of r12 this disables 125,011
+# pins.
+# Before the tree is built the timer holds no arrivals apart by register, and
+# the disabled pins would only slow each search, so the construct waits for
+# the tree.
+
+if {$tree_built} {
+  # idle checks
+  set idle_checks {}
+  foreach {cells pin_name} {SDFH* D ICG* ENA} {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ $cells"]] {
+      if {[get_property $pin lib_pin_name] eq $pin_name} {
+        lappend idle_checks $pin
+      }
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeregfile*"] -filter "direction == input"] {
+    if {![string match *clk [get_property $pin lib_pin_name]]} {
+      lappend idle_checks $pin
+    }
+  }
+  foreach pin $idle_checks {
+    set idle_check([get_full_name $pin]) 1
+  }
+
+  # live paths
+  set live_checks [all_registers -clock_pins]
+  foreach pin [sta::endpoints] {
+    if {![info exists idle_check([get_full_name $pin])]} {
+      lappend live_checks $pin
+    }
+  }
+  foreach pin [get_fanin -to $live_checks -flat] {
+    set live_pin([get_full_name $pin]) 1
+  }
+  foreach pin [get_fanout -from [get_ports scan_clk] -flat] {
+    set live_pin([get_full_name $pin]) 1
+  }
+  foreach pin [get_fanout -from [get_ports -filter "direction == input" {dma* cbus* mem_* core_rst_n scan_in*}] -flat] {
+    set input_fanout([get_full_name $pin]) 1
+  }
+
+  # gates off the live paths
+  set idle_pins {}
+  foreach cell [get_cells -filter "ref_name !~ SDFH* && ref_name !~ DFF* && ref_name !~ DLL* && ref_name !~ ICG* && ref_name !~ fakeregfile*"] {
+    set inputs {}
+    set live_gate 0
+    set idle_gate 1
+    foreach pin [get_pins -of_objects $cell] {
+      set name [get_full_name $pin]
+      set direction [get_property $pin direction]
+      if {$direction eq "output"} {
+        if {[info exists live_pin($name)]} {
+          set live_gate 1
+        }
+        if {[info exists live_pin($name)] || [info exists input_fanout($name)]} {
+          set idle_gate 0
+        }
+      } elseif {$direction eq "input" && ![info exists live_pin($name)] && ![info exists input_fanout($name)]
+                && [sta::pin_sim_logic_value $pin] ni {0 1}} {
+        lappend inputs $pin
+      }
+    }
+    if {$live_gate} {
+      continue
+    }
+    if {$idle_gate} {
+      set inputs [lrange $inputs 1 end]
+    }
+    lappend idle_pins {*}$inputs
+  }
+
+  # The logic that leads only to idle checks passes one path in shift.
+  set_disable_timing $idle_pins
+}

@@ -52,7 +52,11 @@ with the register nearest both picks. Each budget names one register as a plain 
 the files read in any SDC timer without our tools. They hold plain SDC
 commands, one to a line, with the ports of each interface in one list and
 whole buses written as ``NAME[*]``. Their first line says that they are
-generated and by which script. For r11 they were written from the r11
+generated and by which script. In ``shift`` the file also disables, by name,
+the pins of the logic that leads only to checks that are idle while
+``scan_en`` is 1 (the scan flops' D pins, the clock gates' enables and the
+SRAMs' inputs), so that the timer passes one path through that logic (run
+r13). Those names hold for this netlist only. For r11 they were written from the r11
 layout by ``make handoff-sdc``, which ``make signoff`` runs beside the
 sign-off runs, and the figures below that name them come from those files.
 
@@ -257,11 +261,18 @@ The test protocol:
 
 1. Stop both clocks, with ``core_clk`` and ``scan_clk`` low.
 2. Set ``scan_en`` to 1. It must only change while both clocks are stopped.
-3. Shift on ``scan_clk`` at up to 100 MHz. While ``scan_en`` is 1 every
-   SRAM has its read and write enables held low.
+3. Shift on ``scan_clk`` at up to 100 MHz, with ``scan_en`` held at 1 through
+   the whole shift. While ``scan_en`` is 1 every SRAM has its read and write
+   enables held low.
 4. Stop ``scan_clk``, set ``scan_en`` to 0, and capture on ``core_clk``.
 5. Functional use after test starts with a reset, because shift leaves the
    flops as shifted.
+
+The test program must keep to steps 2 and 3, because ``iocu_shift.sdc``
+rests on them. It declares hold false between the four group clocks, and it
+leaves untimed the functional inputs of the scan flops, the clock gates'
+enables and the SRAMs' inputs, which only matter while ``scan_en`` is 0. The
+testbench asserts both steps in every run that shifts.
 
 In ``shift`` every data pin is a tester pin. Inputs may change from the
 ``scan_clk`` edge to 3 ns after it, and outputs are valid from 3 ns before the

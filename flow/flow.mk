@@ -75,8 +75,10 @@ place: floorplan $(FLOW_WORK)/place.inputs
 	  ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$(RESULTS)/3_place.def
 
 # Clock tree, routing and the final stage
+# The flow repairs in func alone (flow/modes.tcl), so the shift constraints
+# are no input of any stage.
 CTS_INPUTS   = $(IOCU_ROOT)/flow/cts_pre.tcl $(IOCU_ROOT)/flow/cts_post.tcl $(IOCU_ROOT)/flow/modes.tcl \
-  $(IOCU_ROOT)/flow/config.mk $(IOCU_ROOT)/constraints/func.sdc $(IOCU_ROOT)/constraints/shift.sdc
+  $(IOCU_ROOT)/flow/config.mk $(IOCU_ROOT)/constraints/func.sdc
 ROUTE_INPUTS = $(IOCU_ROOT)/flow/route_pre.tcl $(IOCU_ROOT)/flow/route_post.tcl
 FINAL_INPUTS = $(IOCU_ROOT)/flow/final_pre.tcl
 

@@ -13,11 +13,6 @@ synth = "build/synth/iocu.v"
 def = "build/$flow/results/asap7/iocu/base/6_final.def"
 gds = "build/$flow/results/asap7/iocu/base/6_final.gds"
 
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
 
 # SRAM macros: run-time views without internal and leakage power, so that the
 # required figures of [power.macro_mw] are the only SRAM power

@@ -3,5 +3,5 @@
 # session but not in shift, so it runs here on its own:
 #   signoff run signoff/iocu_func.toml --only clocks,sdc,constrained,exceptions
 
-include = ["signoff/iocu.limits.toml", "signoff/iocu.common.toml", "signoff/iocu.bumps.toml"]
+include = ["signoff/iocu.limits.toml", "signoff/iocu.func_mode.toml", "signoff/iocu.common.toml", "signoff/iocu.bumps.toml"]
 name = "iocu-func"

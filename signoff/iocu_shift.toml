@@ -2,7 +2,7 @@
 # chains at 100 MHz. Run it for those checks alone:
 #   signoff run signoff/iocu_shift.toml --only power,ir
 
-include = ["signoff/iocu.limits.toml", "signoff/iocu.common.toml", "signoff/iocu.shift_mode.toml", "signoff/iocu.bumps.toml"]
+include = ["signoff/iocu.limits.toml", "signoff/iocu.func_mode.toml", "signoff/iocu.common.toml", "signoff/iocu.shift_mode.toml", "signoff/iocu.bumps.toml"]
 
 [power]
 mode = "shift"
