@@ -87,9 +87,11 @@ layout-checks:
 	$(MAKE) equivalence-synth
 	$(MAKE) view-checks
 
+# The bad inputs come after the checks, because both make the project's
+# slack tables.
 view-checks:
 	$(MAKE) handoff-views
-	$(MAKE) -k -j 2 check-views check-views-fails
+	$(MAKE) -k -j 2 check-views; views=$$?; $(MAKE) -k check-views-fails && exit $$views
 
 # ---- checks of the hand-off views ----
 # The LEF against the final DEF, and the Liberty model of each sign-off corner
