@@ -186,4 +186,11 @@ if {$tree_built} {
 
   # The logic that leads only to idle checks passes one path in shift.
   set_disable_timing $idle_pins
+
+  # The budgets above timed the design before these pins were disabled, and
+  # the timer keeps those delays. They are found again, so that the slews
+  # are those of a session that reads the disabled pins first, as the
+  # hand-off constraints are read.
+  sta::delays_invalid
+  sta::arrivals_invalid
 }

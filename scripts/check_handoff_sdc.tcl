@@ -54,6 +54,13 @@ foreach key [lsort -unique [concat [dict keys $project] [dict keys $handoff]]] {
   }
   lassign $key kind name
   if {![dict exists $project $key] || ![dict exists $handoff $key]} {
+    # The shift constraints disable pins after the first timing, so only a
+    # session that reads them resolved lists those pins as ends of paths,
+    # with no slack. Such a pin is no slack missing.
+    set listed [expr {[dict exists $project $key] ? [dict get $project $key] : [dict get $handoff $key]}]
+    if {$kind eq "pin" && $listed eq {inf inf}} {
+      continue
+    }
     puts [format "%-6s %-40s missing from one table" $kind $name]
     incr failures
     continue
