@@ -115,8 +115,10 @@ if {$tree_built} {
 # trees and the reset bound. On the final layout of r12 this disables 125,011
 # pins.
 # Before the tree is built the timer holds no arrivals apart by register, and
-# the disabled pins would only slow each search, so the construct waits for
-# the tree.
+# the disabled pins only slow each search, so our own placed sessions leave
+# them out. The sign-off command sets clock_tree_built in every session, so
+# its early run on the placed layout judges them too, at about twice the
+# time of each search.
 
 if {$tree_built} {
   # idle checks
