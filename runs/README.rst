@@ -21,6 +21,7 @@ r09  1fa4c65  sign-off     +84      0        +12.1  85 edges  0     14,077   94,
 r10  d9f3e81  sign-off     +50      0        +11.9  56 edges  0     14,091   95,440
 r11  adcc4a3  sign-off     +138     0        +11.9  9 edges   0     14,129   95,091
 r12  2a7eb67  sign-off     +138     0        +11.9  9 edges   0     14,129   95,091
+r13  7e78744  audit timing \-       \-       \-     \-        \-    \-       \-
 ==== ======== ============ ======== ======== ====== ========= ===== ======== ========
 
 Records: `r01 <r01_first_synthesis.rst>`_ (first synthesis and the tracker
@@ -37,7 +38,9 @@ sign-off), `r10 <r10_release.rst>`_ (the write-data channel and the release
 build from a clean checkout), `r11 <r11_outline.rst>`_ (the outline of the
 re-declared freeze, its floorplan trials, the audit's third attempt and a
 whole run), `r12 <r12_release.rst>`_ (the release 1.1 build from a clean
-checkout, with the ``func`` audit run to its end and the release run).
+checkout, with the ``func`` audit run to its end and the release run),
+`r13 <r13_shift_constraints.rst>`_ (shift constraints that time what is live
+in shift, on r12's layout).
 r08's commit is the RTL it started from; its flow is that of commit 6da15be
 without the SRAM pairs' pin-column rule. Cells in r03, r05, r06, r08 and r09
 exclude the fill cells, in r09 also the taps, macros and 445 tie cells, and

@@ -24,8 +24,18 @@ layout and was stopped, and the four checks end in its error. The release
 run ends SIGNOFF FAIL on those four checks alone, since a release admits
 nothing open (25 passed, the record of figures among them).
 One target of our own stays open: global routing ends 3 edges one track over
-before detailed routing. Since 2a7eb67 only the run record, the run table and
-this file have changed. The runs are in `runs/`.
+before detailed routing.
+
+Since 2a7eb67 the `shift` constraints time only what is live in scan shift
+(run r13, commits 7e78744 and 0a312f9). On r12's layout a search of the
+constraint audit from an input takes 1.4 s where it took 13.4 s, every slack
+of a live check is unchanged at SS and FF, and the shift-peak power and IR
+figures are equal. The `shift` audit of that layout alone searched its first
+round of 4,447 ports in about 1.5 hours where r12's had searched 344 ports
+in 2.8 hours, and at the rate of its second round it needs about 4.3 hours
+in all, beside the 4.1 hours of the `func` audit. No whole sign-off run has
+judged the new constraints yet: that is the next release build. The layout, the netlist and every
+figure in the table below are r12's. The runs are in `runs/`.
 
 ![placed design](doc/images/iocu_placed.png)
 
@@ -69,7 +79,7 @@ layout and sign-off figures equal r11's.
 | routing | no overflow, no DRC marker | 3 edges one track over before detailed routing (open), 0 router violations, DRC passed | r12 |
 | bench, mutants, coverage | pass; 85% of 30, 70% of 20; 90% | 16 of 16 bench items; 30 of 30 and 20 of 20; 99.87% of lines, 99.84% of branches | r12 |
 | crossings, structure, equiv, LVS, `rtl` | `signoff` | passed | r12 |
-| `clocks`, `sdc`, `constrained`, `exceptions` on the routed layout | `signoff` | open (tool): the `func` audit ran to its end (4.1 hours) but the four checks end in the error of the stopped `shift` audit, which had searched 344 of 4,423 ports of its first pass after 2.8 hours; `signoff --early` passes `sdc`, `constrained` and `exceptions` on the placed layout in CI | r07, r11, r12 |
+| `clocks`, `sdc`, `constrained`, `exceptions` on the routed layout | `signoff` | open (tool): in r12 the `func` audit ran to its end (4.1 hours) but the four checks end in the error of the stopped `shift` audit, which had searched 344 of 4,423 ports of its first pass after 2.8 hours; with the shift constraints of r13 the `shift` audit alone on r12's layout searched its first round of 4,447 ports in about 1.5 hours and needs about 4.3 hours in all at its second round's rate (not finished when this was written); `signoff --early` passes `sdc`, `constrained` and `exceptions` with them on the placed layout in CI | r07, r11, r12, r13 |
 | hand-off views | LEF, Liberty, netlist, SPEF, SDC, chains, IR maps | built; the LEF matches the final DEF, the SS and FF models are within 10.9 ps of the flat block, the hand-off SDCs time as ours within 1.1 ps on every slack in both modes at SS and FF; each check failed on its bad input in r11 | r12, r11 |
 
 ## RTL freeze
@@ -96,23 +106,24 @@ that places the SRAMs, pins and clock root in the outline of the freeze,
 utilization at 56% or under, scan groups, chains and four group trees, hold
 repaired on the extracted layout, the stagger measured on the extracted
 layout, the `rtl` check, the hand-off views with constraints that stand alone
-and their checks, the integration notes, CI, and the release build from a
-clean checkout (r12).
+and their checks, the integration notes, CI, the release build from a clean
+checkout (r12), the bench's assertion that `scan_en` stays 1 through every
+shift, which now runs in the bench's `reset` run and in the shift simulation
+of the netlist and fails on its bad input in both, and `make signoff`
+building and checking the hand-off views beside the audits.
 
 Open, each with its figure in `signoff/pending` where it is a row there:
 
-- `clocks`, `sdc`, `constrained` and `exceptions` on the routed layout (tool):
-  the audit behind them searches one port at a time, twice (before and after
-  the path exceptions). In the release build (r12, sign-off version 1.6d)
-  its `func` pass ran to its end in 4.1 hours, but its `shift` pass had
-  searched 344 of the 4,423 ports of its first round after 2.8 hours, about
-  4.3 a minute, so it needs about 17 hours for that round alone; it was
-  stopped, and the four checks end in its error, which also leaves the
-  `func` items unjudged. Disabling the scan flops' D checks in `shift`, the
-  third attempt on its graph (r11), left its 33.7 million arrivals the same
-  and slowed each search, so the constraints stay as they are. `signoff
-  --early` passes `sdc`, `constrained` and `exceptions` on the placed layout
-  in CI, and the stagger check and clock report stand in for `clocks`;
+- `clocks`, `sdc`, `constrained` and `exceptions` on the routed layout (tool
+  rows): the audit behind them searches one port at a time, twice (before
+  and after the path exceptions). In the release build (r12) its `func` pass
+  ran to its end in 4.1 hours, but its `shift` pass needed about 17 hours
+  for its first round, and the four checks ended in its error. The shift
+  constraints of r13 cut its search from an input from 13.4 s to 1.4 s.
+  The `shift` audit alone on r12's layout searched its first round in about
+  1.5 hours and, at its second round's rate, needs about 4.3 hours in all,
+  beside the `func` audit's 4.1. The rows stay until a whole run judges the
+  four checks;
 - global route: 3 edges stay one track over before detailed routing (9
   after the first route), all on M6 over the western write-data SRAM, where
   its read data and the eastern half's write data cross it. The placer's
@@ -124,12 +135,11 @@ Open, each with its figure in `signoff/pending` where it is a row there:
 - the cell count after the tree and repair (95,091) is twice the
   requirement's 48,000 and 909 under the 96,000 limit; the specification
   (section Cells by unit) corrects the plan by unit;
-- the bench's assertion that `scan_en` stays high through every shift, on
-  which the `shift` hold exceptions between the group clocks rest, runs only
-  in the `shift_power` test, which the bench command does not run;
-- CI takes about 70 minutes against the 20-minute aim, set by the `shift`
-  audit of `signoff --early` (65 minutes in the clean CI run of 2a7eb67);
-  the third attempt on its graph did not shorten it.
+- CI takes about 100 minutes against the 20-minute aim, set by the `shift`
+  audit of `signoff --early` (98 minutes in the clean CI run of 7e78744,
+  64 in that of 2a7eb67). Sign-off runs the shift constraints' disabled pins
+  on the placed layout too, where they save no arrivals and double each
+  search, and the machine ran the r13 measurements beside it.
 
 ## Use
 
@@ -145,23 +155,26 @@ synthesis and the flow through placement, then `signoff --early` on the
 placed DEF beside the rest: the testbench, its mutants and coverage through
 `signoff`, the flow's checks (constraints, floorplan, scan), the equivalence
 of the placed netlist with the RTL, and the scan shift and reset simulations
-with their bad inputs. On a clean clone of commit 2a7eb67 with an empty HOME
-it took 69 minutes (4,168 s) on a machine that ran the r12 build beside it,
-most of them in the audit of `signoff --early` (65 minutes; r07 and r11
-explain why the audit takes that long).
+with their bad inputs. On a clean clone of commit 7e78744 with an empty HOME
+it passed in 103 minutes (6,200 s) on a machine that ran the r13
+measurements beside it, most of them in the `shift` audit of `signoff
+--early` (98 minutes; r07, r11 and r13 explain why the audit takes that
+long). Of what CI runs, the later commits change only the shift
+constraints, which now also invalidate the delays after disabling the pins;
+an early run of them on r12's placed layout found no unconstrained endpoint
+(r13).
 `make model` runs the protocol models (outside CI; it needs Debian's `rumur`).
 
 `make signoff` rebuilds the design from a clean `build/` to GDS and runs the
 whole sign-off and the shift-peak power and IR run, and beside them the
 project's own checks on the final layout (floorplan, scan, shift and reset
 simulations, stagger and its bad inputs, clock report, equivalence of the
-final netlist) and the hand-off constraints, then `make handoff` and `make
-check-views`. Note that the whole sign-off run does not finish within a
-working day while the constraint audit in `shift` takes over 14 hours (runs
-r07, r11 and r12); `signoff/iocu_func.toml` runs the audit of `func` alone.
-In r10, r11 and r12 the `shift` audit's process was stopped once every other
-check had been judged (in r12 the `func` audit ran to its end), which ends
-those four checks in an error and the run OPEN. `make grt`
+final and of the synthesized netlist) and the hand-off views with their
+checks and bad inputs (`make handoff-views`, `check-views` and
+`check-views-fails`); the IR maps of the hand-off come last (`make handoff`),
+from the two sign-off runs. The whole sign-off run takes as long as its
+constraint audit, about 4 hours in `func` (run r12); `signoff/iocu_func.toml`
+and `signoff/iocu_shift_audit.toml` run the audit of one mode alone. `make grt`
 runs the flow to global routing, where a floorplan is judged.
 `make handoff` writes the GDS, abstract LEF, Liberty models for SS, TT and FF,
 netlist, SPEF, constraints for both modes (written from the final timing
