@@ -1,9 +1,10 @@
 // Arbiter of the coherent bus address. Each core's requests wait in a buffer of
 // CORE_CREDITS slots written from the pins, and a grant frees its slot and
 // returns the credit. A re-entering transaction wins over new requests, which go
-// weighted round-robin over the eight cores and the DMA queue, each only while
-// the snoop slots keep enough slots free for it. A granted buffer slot is read
-// by stage 3 in the next cycle, before the core can refill it.
+// weighted round-robin over the eight cores and the DMA queue. While the
+// requester whose turn it is lacks free snoop slots, no new request is granted,
+// so the turn order holds whatever fills a core owes. A granted buffer slot is
+// read by stage 3 in the next cycle, before the core can refill it.
 
 module iocu_arbiter
   import iocu_pkg::*;
@@ -71,9 +72,9 @@ module iocu_arbiter
 
   always_comb begin
     for (int core = 0; core < CORES; core++) begin
-      requesting[core] = (buffer_occupancy[core] != '0) && requester_allowed[core];
+      requesting[core] = buffer_occupancy[core] != '0;
     end
-    requesting[DMA_INDEX] = dma_request_valid && requester_allowed[DMA_INDEX];
+    requesting[DMA_INDEX] = dma_request_valid;
   end
 
   // weighted round-robin
@@ -116,13 +117,15 @@ module iocu_arbiter
 
   // widened so that an owner code past the last requester reads 0, not X
   logic [15:0] requesting_by_code;
+  logic [15:0] allowed_by_code;
 
   assign requesting_by_code = 16'(requesting);
+  assign allowed_by_code = 16'(requester_allowed);
   assign keep_turn = turn_valid && requesting_by_code[turn_owner] && (turn_count < owner_weight);
   assign winner = keep_turn ? turn_owner : next_owner;
 
   assign grant_reentry = reentry_valid;
-  assign grant_new = !reentry_valid && (|requesting);
+  assign grant_new = !reentry_valid && (|requesting) && allowed_by_code[winner];
   assign dma_grant = grant_new && (winner == 4'(DMA_INDEX));
 
   logic [CORES-1:0] core_grant;

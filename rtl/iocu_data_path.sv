@@ -90,7 +90,9 @@ module iocu_data_path
   localparam int PULL_QUEUE_DEPTH = 4;
   localparam int BEAT_QUEUE_DEPTH = 4;
   localparam int WRITE_QUEUE_DEPTH = 4;
-  localparam int COMMAND_QUEUE_DEPTH = 4;
+  // Eight lines, so that up to ten writes issued in consecutive cycles find
+  // room while the engine takes one line every four cycles
+  localparam int COMMAND_QUEUE_DEPTH = 8;
 
   // SRAM ports
   logic                  return_read_enable;
@@ -537,13 +539,13 @@ module iocu_data_path
   logic [COMMAND_QUEUE_DEPTH-1:0][SLOT_WIDTH-1:0]      command_slot;
   logic [COMMAND_QUEUE_DEPTH-1:0]                      command_use_slot;
   logic [COMMAND_QUEUE_DEPTH-1:0]                      command_use_buffer;
-  logic [1:0]                                          command_head;
-  logic [1:0]                                          command_tail;
-  logic [2:0]                                          command_count;
+  logic [2:0]                                          command_head;
+  logic [2:0]                                          command_tail;
+  logic [3:0]                                          command_count;
 
   // A line offered to the AW register now is pushed in the next cycle, after
   // the one that may be pushed in this cycle.
-  assign write_command_room = (command_count + 3'(write_command_valid)) < 3'(COMMAND_QUEUE_DEPTH);
+  assign write_command_room = (command_count + 4'(write_command_valid)) < 4'(COMMAND_QUEUE_DEPTH);
 
   always_ff @(posedge clk) begin
     if (write_command_valid) begin
@@ -566,7 +568,7 @@ module iocu_data_path
       if (engine_accept) begin
         command_head <= command_head + 1'b1;
       end
-      command_count <= command_count + 3'(write_command_valid) - 3'(engine_accept);
+      command_count <= command_count + 4'(write_command_valid) - 4'(engine_accept);
     end
   end
 
