@@ -312,9 +312,10 @@ before it has completed:
 
 So a core that receives a fill has installed the line before any later snoop
 of that line reaches it. Which of two requests to one line is granted first is
-free. The grant order among requesters is weighted round-robin (Configuration
-registers), and a transaction that waits or is retried keeps its place on its
-line.
+free, except that two read lines or two write lines of one DMA port are
+granted in the order of their bursts (Supported transfers). The grant order
+among requesters is weighted round-robin (Configuration registers), and a
+transaction that waits or is retried keeps its place on its line.
 
 Retry
 ~~~~~
@@ -325,14 +326,13 @@ min(4k, ``BACKOFF_CAP``) + 8 cycles after it while no other transaction waits
 to be snooped again. The others that wait are the retried transactions and the
 transactions woken because the one ahead of them on their line has completed.
 When a snoop is answered ``RETRY`` after the transaction has already been
-retried ``RETRY_LIMIT`` times, the combined response is ``FAILED`` and the
-transaction is dropped. Every ``RETRY`` counts in k, including the one that
+retried at least ``RETRY_LIMIT`` times, the combined response is ``FAILED`` and
+the transaction is dropped. Every ``RETRY`` counts in k, including the one that
 turns an upgrade into ``RDX`` and one given for want of room for a pulled line,
 but only those that follow a core's ``RETRY`` answer count toward
-``RETRY_LIMIT``. A core that receives ``FAILED`` for its request may send
-it again. A
-DMA line that fails ends with ``SLVERR`` at its port. A retry changes no state
-and reads no memory.
+``RETRY_LIMIT``. A core that receives ``FAILED`` for its request may send it
+again. A DMA line that fails ends with ``SLVERR`` at its port. A retry changes
+no state and reads no memory.
 
 DMA ports
 ---------
@@ -348,11 +348,13 @@ counts the W beats of a burst from AWLEN, and WLAST is not checked. AxLOCK is
 not supported, so an exclusive access cannot be expressed.
 
 Each burst is split into line requests, one for each 64-byte line that it
-touches. A read line returns only the beats that the burst asked for. A write
-line carries a 64-bit byte mask: a byte is written when its beat belongs to the
-burst and its strobe is 1. A write line is presented for arbitration only when
-all its beats are in the port's write buffer, so a master that holds back W data
-holds only its own write slots.
+touches. A port hands its read lines on for arbitration in the order of the AR
+handshakes and its write lines in the order of the AW handshakes, and they are
+granted in that order. A read line returns only the beats that the burst asked
+for. A write line carries a 64-bit byte mask: a byte is written when its beat
+belongs to the burst and its strobe is 1. A write line is presented for
+arbitration only when all its beats are in the port's write buffer, so a master
+that holds back W data holds only its own write slots.
 
 Response order
 ~~~~~~~~~~~~~~
@@ -370,21 +372,34 @@ cycles until that data runs out.
 
 Response codes: ``OKAY``, or ``SLVERR`` for an unsupported burst, a failed line or
 a memory ``SLVERR``, or ``DECERR`` for the configuration window on ports 1 to 5 or a
-memory ``DECERR``. A read beat carries the code of its line, and a beat whose line ended with
-``SLVERR`` or ``DECERR`` carries zero data. A write response
-carries the worst code of its lines (``DECERR`` over ``SLVERR`` over ``OKAY``).
+memory ``DECERR``. Codes rank ``DECERR`` over ``SLVERR`` over ``OKAY``. A read
+beat carries the code of its line, which for a line read from memory is the
+worst code of its four memory beats, and a beat whose line ended with
+``SLVERR`` or ``DECERR`` carries zero data. A write response carries the worst
+code of its lines.
 
 Limits
 ~~~~~~
 
 A port holds at most ``READ_CAP`` read lines that it has handed on for
-arbitration and whose data it has not yet sent, so a master that holds RREADY
-low stops only its own reads. It
-buffers at most ``WRITE_SLOTS`` write lines. Apart from these limits, flow control is by the ready
-signals only: a port stops taking AR while four of its read bursts are
-unanswered and its address buffer is full, and stops taking AW while eight of
-its write bursts lack a B and its address buffer is full. It takes up to two W
-beats ahead of their AW. Ports 0 to 3 and 4 to 5 behave alike.
+arbitration and whose last beat it has not yet read from its return row.
+The beats that it has read, up to three, then wait for RREADY in the port's R
+buffer, so a master that holds RREADY low stops only its own reads. A port
+buffers at most ``WRITE_SLOTS`` write lines in its write slots, and its W
+register holds up to two more W beats, which it takes even before their AW
+handshake.
+
+Apart from these limits, flow control is by the ready signals only. AR and AW
+each enter an address buffer of two bursts, and the port stops taking AR or
+AW while that buffer is full. The older burst in the buffer moves to the
+port's burst queue only while that queue has room. The read queue holds four bursts, each
+until its last beat has been read into the R buffer, and the write queue
+holds eight, each until its B response is queued. A read burst to memory
+also waits until the memory read burst before it has been split into line
+requests, which waits for ``READ_CAP``, and a write burst waits until the
+write burst before it has had all its W beats taken, which for memory waits
+for free write slots. So AR or AW can stop while only three bursts are open.
+Ports 0 to 3 and 4 to 5 behave alike.
 
 Memory port
 -----------
@@ -399,16 +414,19 @@ is free.
 A read is issued only after the combined response of its transaction is
 ``MEMORY`` (``RD``, ``RDX``, ``DMA_RD``, and an ``UPG`` after its conversion to
 ``RDX``), so a transaction that ends with ``INTERVENTION``, ``DONE`` or ``FAILED``
-reads nothing. A write is issued after the combined response of a ``DMA_WR``, or
-after the pull of a ``DMA_WR`` or ``WB`` that got ``INTERVENTION``. Writes carry
-the merged line, with ``mem_wstrb`` all ones when a core supplied the line and
+reads nothing. The AR of a read, and the AW of a ``DMA_WR`` answered
+``MEMORY``, are at the pins in a later cycle than the combined response. A
+write is issued after the combined response of a ``DMA_WR``, or after the pull
+of a ``DMA_WR`` or ``WB`` that got ``INTERVENTION``. Writes carry the merged
+line, with ``mem_wstrb`` all ones when a core supplied the line and
 the DMA byte mask otherwise. A byte whose ``mem_wstrb`` bit is 0 carries no
 defined value. W beats follow the order of the AW handshakes. At most one
 access starts in a cycle, so ``mem_arvalid`` and ``mem_awvalid`` never rise in
 the same cycle.
 Read data of different IDs may be interleaved. ``mem_rready`` and
 ``mem_bready`` are 1 whenever the block is out of reset. A memory ``SLVERR`` or
-``DECERR`` is passed to the DMA port, and is dropped for a core transaction.
+``DECERR`` is passed to the DMA port, and is dropped for a core transaction,
+whose fill carries the data that memory returned.
 
 Accesses to one line never overlap. Because the next transaction on a line is
 snooped only after the one before it has completed (Order on one line), an
@@ -425,13 +443,16 @@ The configuration window is the top 4 KB of the address space, from
 registers are 16 bytes apart. A write changes the bytes whose ``wstrb`` bits 3:0
 are 1. A read returns 0 in bits 127:32. A burst of more than one beat gets
 ``SLVERR`` and changes nothing. Offsets that are not listed read 0, writes to them
-and to read-only registers are ignored, and both get ``OKAY``. A burst is judged by
+and to read-only registers are ignored, and both get ``OKAY``. Bits outside
+the fields of the table read 0 and ignore writes (``DMA_WEIGHT`` bits 31:4,
+``RETRY_CTRL`` bits 7:4 and 31:16). A burst is judged by
 its start address. On ports 1 to 5 every burst that starts in the window gets
 ``DECERR``, whatever its length or form, and on port 0 a window burst that is not
 a supported single beat gets ``SLVERR``. Accesses to the window are answered in
 order with the port's other accesses. A configuration read is performed once
 every earlier read of the port has been issued, and a configuration write takes
-effect once every earlier write of the port has its response. A read and a write
+effect once every earlier write of the port has its response, and at the
+latest in the cycle after its own B is first valid. A read and a write
 of the window are not ordered with each other. ``STATUS``, ``RETRY_COUNT`` and
 ``FAIL_COUNT`` follow their events one cycle later.
 
@@ -459,7 +480,8 @@ Reset
 
 ``core_rst_n`` is the reset of the block and of every attached interface, as
 ARESETn is for both ends of an AXI link. It is asserted asynchronously and
-released through a synchronizer. Let edge 0 be the first rising edge of
+released through a synchronizer. It must stay low for at least two rising
+edges of ``core_clk``. Let edge 0 be the first rising edge of
 ``core_clk`` at which ``core_rst_n`` is high. Every ready and valid output, and
 every ``req_credit``, is 0 while ``core_rst_n`` is low (from the second rising
 edge after it falls) and up to edge ``RESET_CYCLES``. From edge ``RESET_CYCLES``
