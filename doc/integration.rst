@@ -201,30 +201,36 @@ take the earlier for hold and the later for setup, as OpenSTA does.
 Reset
 -----
 
-``core_rst_n`` is active low. It is asserted asynchronously at the pin and
-released through the two-flop synchronizer ``u_reset_sync``. Every other flop
-resets synchronously, because the kit has no scan flop with an asynchronous
+``core_rst_n`` is active low. It is asserted asynchronously at the pin, must
+stay low for at least two rising edges of ``core_clk``, and is released
+through the two-flop synchronizer ``u_reset_sync``. Every other flop resets
+synchronously, because the kit has no scan flop with an asynchronous
 reset, so ``core_clk`` must run during reset. The constraints bound the wire
 from the pin to the synchronizer by one period and drop its hold check, and
 the chip should treat the pin as asynchronous in the same way.
 
 ``core_rst_n`` is also the reset of the DMA masters, the memory controller's
 port and the cores' bus interfaces, as ARESETn is for both ends of an AXI link,
-so nothing is left outstanding on any side. Let edge 0 be the first rising
-edge of ``core_clk`` with ``core_rst_n`` high.
+so nothing is left outstanding on any side. This needs the minimum low time,
+because the units enter reset only at the second rising edge after the pin
+falls. After a shorter pulse the ports still drive their old ready and valid
+outputs while the memory controller and the DMA masters have already left
+reset. Let edge 0 be the first rising edge of ``core_clk`` with ``core_rst_n``
+high.
 
 =============== ===================================================================
 interface       what it sees
 =============== ===================================================================
 DMA ports       every READY and VALID low from the second rising edge after
                 ``core_rst_n`` falls until edge 4. An AR or AW offered during
-                reset is taken at edge 4.
+                reset is taken in the cycle that starts at edge 4.
 memory port     every VALID low, and ``mem_rready`` and ``mem_bready`` low, over the
                 same cycles. From edge 4 on ``mem_rready`` and ``mem_bready`` are 1.
 coherent bus    ``snoop_valid``, ``resp_valid``, ``pull_valid``, ``fill_valid`` and
                 every ``req_credit`` low over the same cycles. A core leaves reset
-                with no credits, receives one at edge 4 and one at edge 5, and may
-                send its first request in the cycle after its first credit.
+                with no credits, receives one in each of the cycles that start at
+                edges 4 and 5, and may send its first request in the cycle after
+                its first credit.
 configuration   every register back to its reset value. The SRAM contents stay,
                 and no row is read before it is written.
 =============== ===================================================================
