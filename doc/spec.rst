@@ -286,10 +286,11 @@ Retry
 ~~~~~
 
 After the k-th ``RETRY`` the scheduler holds the slot for min(4k,
-``BACKOFF_CAP``) cycles and then re-enters it. At ``RETRY_LIMIT`` retries the
-next ``RETRY`` becomes ``FAILED``. The conversion of a ``UPG`` to ``RDX`` also
-uses a ``RETRY`` response, which does not count against the limit. A retried
-transaction has read nothing, so it holds only its slot.
+``BACKOFF_CAP``) cycles and then re-enters it. Once at least ``RETRY_LIMIT``
+retries have been counted, the next ``RETRY`` becomes ``FAILED``. The
+conversion of a ``UPG`` to ``RDX`` also uses a ``RETRY`` response, which does
+not count against the limit. A retried transaction has read nothing, so it
+holds only its slot.
 
 Data path
 ~~~~~~~~~
