@@ -102,16 +102,27 @@ final: route $(FLOW_WORK)/final.inputs
 
 gds: final
 
-# Insertion delay and skew per group root on a stage's database, in func;
-# the final stage is timed on its extracted parasitics
-CLOCK_STAGE ?= 4_cts
-CLOCK_SPEF   = $(if $(filter 6_final,$(CLOCK_STAGE)),$(RESULTS)/6_final.spef)
+# Clock tree, clock-pin slew and port-register arrivals of a stage's database
+# in func, in one session for each corner; the final stage is timed on its
+# extracted parasitics
+CLOCK_STAGE   ?= 4_cts
+CLOCK_SPEF     = $(if $(filter 6_final,$(CLOCK_STAGE)),$(RESULTS)/6_final.spef)
+CLOCK_CORNERS  = SS TT FF
+CLOCK_REPORTS  = $(FLOW_WORK)/reports/asap7/iocu/base
+
+# The check at one corner: log name, corner, database, SPEF and report
+check_clocks = $(FLOW) run NUM_CORES=1 RUN_SCRIPT=$(IOCU_ROOT)/scripts/report_clock.tcl RUN_LOG_NAME_STEM=$(1) \
+  CLOCK_CORNER=$(2) CLOCK_LIBS='$(call corner_libs,$(2)) $(wildcard $(SRAM_VIEWS)/*_$(2).lib)' \
+  CLOCK_ODB=$(strip $(3)) CLOCK_SDC=$(FLOW_SDC) CLOCK_SPEF=$(strip $(4)) CLOCK_REPORT=$(strip $(5)) > /dev/null
 
 clock-report:
-	$(FLOW) run RUN_SCRIPT=$(IOCU_ROOT)/scripts/report_clock.tcl RUN_LOG_NAME_STEM=$(CLOCK_STAGE)_clock \
-	  CLOCK_ODB=$(RESULTS)/$(CLOCK_STAGE).odb CLOCK_SDC=$(FLOW_SDC) \
-	  CLOCK_SPEF_SLOW=$(CLOCK_SPEF) CLOCK_SPEF_FAST=$(CLOCK_SPEF) \
-	  CLOCK_REPORT=$(FLOW_WORK)/reports/asap7/iocu/base/$(CLOCK_STAGE)_clock.rpt
+	rm -f $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_REPORTS)/$(CLOCK_STAGE)_clock_$(corner).rpt)
+	failures=0; $(foreach corner,$(CLOCK_CORNERS),\
+	  $(call check_clocks,$(CLOCK_STAGE)_clock_$(corner),$(corner),$(RESULTS)/$(CLOCK_STAGE).odb,$(CLOCK_SPEF),\
+	    $(CLOCK_REPORTS)/$(CLOCK_STAGE)_clock_$(corner).rpt) || failures=1; \
+	  grep -s -E '^(corner|clock|parasitics|tree|clock_slew|port_skew|CLOCKS) ' $(CLOCK_REPORTS)/$(CLOCK_STAGE)_clock_$(corner).rpt; \
+	  grep -q -s -x 'CLOCKS PASS at $(corner)' $(CLOCK_REPORTS)/$(CLOCK_STAGE)_clock_$(corner).rpt || failures=1;) \
+	exit $$failures
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
 # open supplies, on the placed DEF; also reports placed timing at SS
