@@ -82,7 +82,7 @@ layout-checks:
 	$(MAKE) check-floorplan FLOORPLAN_STAGE=6_final
 	$(MAKE) check-scan shift-sim xsim-layout SCAN_STAGE=6_final
 	$(MAKE) check-stagger check-stagger-fails STAGGER_STAGE=6_final
-	$(MAKE) clock-report CLOCK_STAGE=6_final
+	$(MAKE) clock-report clock-report-fails CLOCK_STAGE=6_final
 	$(MAKE) equivalence-final
 	$(MAKE) equivalence-synth
 	$(MAKE) view-checks

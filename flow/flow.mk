@@ -26,7 +26,7 @@ FLOW = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place check check-floorplan check-floorplan-fails layout-image congestion-image \
-  placed-netlist cts grt route final gds clock-report
+  placed-netlist cts grt route final gds clock-report clock-report-fails
 
 synth: $(NETLIST)
 
@@ -109,6 +109,7 @@ CLOCK_STAGE   ?= 4_cts
 CLOCK_SPEF     = $(if $(filter 6_final,$(CLOCK_STAGE)),$(RESULTS)/6_final.spef)
 CLOCK_CORNERS  = SS TT FF
 CLOCK_REPORTS  = $(FLOW_WORK)/reports/asap7/iocu/base
+CLOCK_WORK     = $(FLOW_WORK)/tests
 
 # The check at one corner: log name, corner, database, SPEF and report
 check_clocks = $(FLOW) run NUM_CORES=1 RUN_SCRIPT=$(IOCU_ROOT)/scripts/report_clock.tcl RUN_LOG_NAME_STEM=$(1) \
@@ -123,6 +124,23 @@ clock-report:
 	  grep -s -E '^(corner|clock|parasitics|tree|clock_slew|port_skew|CLOCKS) ' $(CLOCK_REPORTS)/$(CLOCK_STAGE)_clock_$(corner).rpt; \
 	  grep -q -s -x 'CLOCKS PASS at $(corner)' $(CLOCK_REPORTS)/$(CLOCK_STAGE)_clock_$(corner).rpt || failures=1;) \
 	exit $$failures
+
+# The clock check must reject a final layout with one port register clocked
+# late through four delay cells, one whose leaf clock buffer is swapped for
+# the weakest delay cell, and a named SPEF that is missing
+clock-report-fails:
+	mkdir -p $(CLOCK_WORK)
+	rm -f $(CLOCK_WORK)/clock_*
+	$(foreach fault,late slow,\
+	  CLOCK_FAULT=$(fault) FINAL_ODB=$(RESULTS)/6_final.odb BAD_ODB=$(CLOCK_WORK)/clock_$(fault).odb \
+	    FAULT_NAMES=$(CLOCK_WORK)/clock_$(fault).names $(LAYOUT_EXE) -exit -no_init $(IOCU_ROOT)/tests/cases/clock_fault.tcl \
+	    > $(CLOCK_WORK)/clock_$(fault).log 2>&1 || { tail -5 $(CLOCK_WORK)/clock_$(fault).log; exit 1; };)
+	! $(call check_clocks,clock_late,FF,$(CLOCK_WORK)/clock_late.odb,$(RESULTS)/6_final.spef,$(CLOCK_WORK)/clock_late.rpt)
+	grep -E '^port_skew +FF +FAIL' $(CLOCK_WORK)/clock_late.rpt | grep -F -f $(CLOCK_WORK)/clock_late.names
+	! $(call check_clocks,clock_slow,TT,$(CLOCK_WORK)/clock_slow.odb,$(RESULTS)/6_final.spef,$(CLOCK_WORK)/clock_slow.rpt)
+	grep -E '^clock_slew +TT +FAIL' $(CLOCK_WORK)/clock_slow.rpt | grep -F -f $(CLOCK_WORK)/clock_slow.names
+	! $(call check_clocks,clock_no_spef,SS,$(RESULTS)/6_final.odb,$(CLOCK_WORK)/missing.spef,$(CLOCK_WORK)/clock_no_spef.rpt)
+	grep -E '^parasitics +SS +FAIL' $(CLOCK_WORK)/clock_no_spef.rpt
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
 # open supplies, on the placed DEF; also reports placed timing at SS
