@@ -102,6 +102,11 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree cells kept: $tree_cells"
 
+# Repair from here on may use the kit's hold buffers. The platform bars every
+# cell of 0.67 drive, these too, and with the plain buffers alone hold repair
+# took about 7,900 cells (r12), twice what the hold buffers take.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+
 # Constraints and repair
 source $::env(IOCU_FLOW_DIR)/modes.tcl
 estimate_parasitics -placement
