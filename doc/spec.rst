@@ -625,10 +625,9 @@ Cells by unit
 ~~~~~~~~~~~~~
 
 The plan's 48,000 placed cells came from its 13,000 flops at about 3.7 cells a
-flop. The layout of run r10 has 95,440 placed cells (taps and fill aside), 560
-under the limit of 96,000, at depth 24. The figures in this section come from
-the synthesized netlist of commit d9f3e81 (run r10, the same netlist as run
-r09) and the routed layout of run r10.
+flop. The layout has 93,539 placed cells (taps and fill aside), 4,461 under the
+limit of 96,000, at depth 24. The figures in this section come from the
+synthesized netlist and the routed layout of run r14 (commit e0afae8).
 
 Synthesis flattens the block, so only flops, clock gates, macros and the clock
 root keep their unit's instance name. We count every other cell with the unit
@@ -658,13 +657,13 @@ root and reset.
 plan's row                  planned planned flops   after     placed  over the
                             flops   cells           synthesis         plan
 =========================== ======= ======= ======= ========= ======= ========
-DMA ports (six)             5,100   18,831  9,898   36,799    45,074  26,243
-tracker, now three tables   2,900   10,708  4,743   23,066    25,496  14,788
-data path and control       4,500   16,615  4,055   11,830    20,335  3,720
-memory port                 500     1,846   535     2,927     3,678   1,832
-clock tree                                                    782     782
-chain heads                                                   75      75
-total                       13,000  48,000  19,231  74,622    95,440  47,440
+DMA ports (six)             5,100   18,831  9,898   36,840    43,837  25,006
+tracker, now three tables   2,900   10,708  4,743   23,166    25,531  14,823
+data path and control       4,500   16,615  4,102   12,090    18,868  2,253
+memory port                 500     1,846   535     3,206     4,071   2,225
+clock tree                                                    1,170   1,170
+chain heads                                                   62      62
+total                       13,000  48,000  19,278  75,302    93,539  45,539
 =========================== ======= ======= ======= ========= ======= ========
 
 By unit, with the cells that the layout adds by kind ("kept" counts the
@@ -674,26 +673,26 @@ synthesized cells that are still in the layout):
 unit                 flops  after     kept   hold    repair  port    tie   placed
                             synthesis        buffers buffers buffers cells
 ==================== ====== ========= ====== ======= ======= ======= ===== ======
-DMA port 0           1,728  6,404     6,394  621     404     411     0     7,830
-DMA port 1           1,634  6,065     6,055  646     319     410     0     7,430
-DMA port 2           1,634  6,068     6,058  626     339     411     0     7,434
-DMA port 3           1,634  6,130     6,114  452     409     410     0     7,385
-DMA port 4           1,634  6,080     6,068  609     371     410     0     7,458
-DMA port 5           1,634  6,052     6,043  622     459     413     0     7,537
-snoop slots          1,487  11,107    11,026 69      891     52      0     12,038
-tracker              1,305  3,916     3,911  192     275     37      0     4,415
-return rows          1,951  8,043     7,988  251     771     33      0     9,043
-data path            2,708  6,336     6,261  4,805   967     1,177   440   13,650
-arbiter              638    2,091     2,091  448     139     295     0     2,973
-snoop combiner       119    435       435    38      15      31      0     519
-retry scheduler      329    1,738     1,732  6       65      1       0     1,804
-DMA queue            90     407       406    2       85      0       0     493
-configuration        152    742       679    4       124     0       0     807
-clock root and reset 19     81        81     1       4       1       2     89
-memory port          535    2,927     2,917  251     188     321     1     3,678
-clock tree                                                                 782
-chain heads                                  23      4                     75
-total                19,231 74,622    74,259 9,666   5,829   4,413   443   95,440
+DMA port 0           1,728  6,369     6,363  363     379     409     0     7,514
+DMA port 1           1,634  6,056     6,048  441     336     410     0     7,235
+DMA port 2           1,634  6,076     6,060  416     317     411     0     7,204
+DMA port 3           1,634  6,068     6,049  195     444     393     0     7,081
+DMA port 4           1,634  6,077     6,065  468     326     412     0     7,271
+DMA port 5           1,634  6,194     6,191  580     348     413     0     7,532
+snoop slots          1,487  11,133    11,084 85      769     49      0     11,987
+tracker              1,305  3,992     3,984  199     283     60      0     4,526
+return rows          1,951  8,041     7,997  240     772     9       0     9,018
+data path            2,755  6,503     6,438  3,065   992     1,175   440   12,110
+arbiter              638    2,117     2,114  379     174     286     0     2,953
+snoop combiner       119    437       437    42      14      31      0     524
+retry scheduler      329    1,857     1,849  13      90      2       0     1,954
+DMA queue            90     357       357    0       77      0       0     434
+configuration        152    738       716    1       81      2       0     800
+clock root and reset 19     81        81     5       5       0       2     93
+memory port          535    3,206     3,196  289     315     270     1     4,071
+clock tree                                                                 1,170
+chain heads                                  11      3                     62
+total                19,278 75,302    75,029 6,792   5,725   4,332   443   93,539
 ==================== ====== ========= ====== ======= ======= ======= ===== ======
 
 The chain heads are the 24 lock-up latches and 24 scan-in buffers, with the
@@ -705,62 +704,69 @@ AXI channel enters through a two-entry buffer of a main and a spare register
 (516 flops on AW, AR and W alone), read data leaves through a three-beat buffer
 (384 data flops), and the five write slots keep their line addresses. The
 ports synthesize at 3.7 cells a flop, as the plan assumed, so their whole
-excess after synthesis is flops. The layout adds 1,250 to 1,490 cells to each
-port, mostly a buffer on each of its 410 pins, 450 to 650 hold buffers and 320
-to 460 repair buffers.
+excess after synthesis is flops. The layout adds 1,010 to 1,340 cells to each
+port: about 410 port buffers, 200 to 580 hold buffers and 320 to 440 repair
+buffers.
 
 The plan had one tracker of 32 entries and 2,900 flops. The three tables that
 replaced it hold 16 snoop slots, 24 tracker entries and 32 return rows in 4,743
 flops, and the stage-3 match compares the granted line address with every
 slot, entry and row. They synthesize at 4.9 cells a flop, so they have more
 than twice the plan's cells before the layout adds anything. The layout adds
-2,430 cells here, most of them repair buffers (1,937).
+2,365 cells here, most of them repair buffers (1,824).
 
-The data path and control hold 4,055 flops against the plan's 4,500 and
+The data path and control hold 4,102 flops against the plan's 4,500 and
 synthesize at 2.9 cells a flop, because most of their flops are wide data
 registers (the eight 128-bit core data registers and the write and beat
 queues) whose logic is mostly a load multiplexer. They are the only group under
-the plan after synthesis. The layout adds 8,505 cells to them, most at the
-core data inputs, which carry 3,285 hold buffers. The data path also gets
-1,177 port buffers, nearly all on the 1,024 core data inputs and the 128-bit
-fill bus, and one tie cell for each of the 440 SRAM inputs that are held
-constant (mostly write masks).
+the plan after synthesis. The layout adds 6,778 cells to them, the largest
+share at the core data inputs, which carry 2,165 hold buffers. The data path
+also gets 1,175 port buffers, nearly all on the 1,024 core data inputs and the
+128-bit fill bus, and one tie cell for each of the 440 SRAM inputs that are
+held constant (mostly write masks).
 
 The memory port holds 535 flops, close to the plan's 500, but synthesizes at
-5.5 cells a flop. It keeps a beat count and a worst response for each of the
+6.0 cells a flop. It keeps a beat count and a worst response for each of the
 24 IDs and reads them through 24-way multiplexers.
 
-Across the block the layout adds 21,181 cells and removes 363. The plan's
-3.7 cells a flop had no separate share for them, and they add 28% to the
+Across the block the layout adds 18,510 cells and removes 273. The plan's
+3.7 cells a flop had no separate share for them, and they add 24% to the
 synthesized count:
 
 ================================ ====== ==========================================
 cells added by the layout        count  notes
 ================================ ====== ==========================================
-hold buffers after input pins    5,437  core data 3,285, DMA ports 1,764, other
-                                        coherent bus inputs 370, memory port 18
-hold buffers on scan paths       2,329  from a flop to the next flop's scan input
-other hold buffers               1,900
-repair buffers and inverters     5,829
-port buffers                     4,413  3,061 on inputs, 1,352 on outputs
-clock tree buffers               782
+hold buffers after input pins    3,114  core data 2,165, DMA ports 637, other
+                                        coherent bus inputs 293, memory port 19
+hold buffers on scan paths       1,803  from a flop to the next flop's scan input
+other hold buffers               1,875
+repair buffers and inverters     5,725
+port buffers                     4,332  2,981 on inputs, 1,351 on outputs
+clock tree buffers               1,170
 tie cells                        443    440 of them at SRAM inputs
 lock-up latches, scan-in buffers 48
-synthesized cells removed        -363   by repair
-total                            20,818
+synthesized cells removed        -273   by repair
+total                            18,237
 ================================ ====== ==========================================
 
 An input may change at the mean clock arrival at the registers (its minimum
 input delay is 0), so an input register needs its hold time, the hold
 uncertainty and any lateness of its own clock as delay in front of it. That is
-where more than half of the hold buffers go. The swap to scan flops adds no
-cells, because ``SDFH`` contains its own scan multiplexer.
+where nearly half of the hold buffers go. The swap to scan flops adds no cells,
+because ``SDFH`` contains its own scan multiplexer.
 
-The corrected plan is therefore 74,622 cells after synthesis and 95,440 placed
+Hold repair may use the kit's hold buffers (``HB1xp67`` to ``HB4xp67``), which
+the platform bars by default. They carry more delay per cell than a plain
+buffer, so fewer cells pad the same hold. Of the 6,792 hold buffers, 5,286 are
+of this kind (2,607 ``HB1xp67``, 1,284 ``HB2xp67``, 997 ``HB3xp67`` and 398
+``HB4xp67``), and 1,506 are ``BUFx2`` or ``BUFx4``. Repair also sized 1,463
+input port buffers and 4 scan-in buffers to hold buffers, and the tables count
+those as port and scan-in buffers.
+
+The corrected plan is therefore 75,302 cells after synthesis and 93,539 placed
 cells at depth 24, against the requirement's estimate of about 48,000. Depth 24
 is the smallest at which both throughput runs hold the rate (see Tracker
-depth), and each further entry costs about 225 cells after synthesis, so the
-plan's depth of 32 would pass the limit.
+depth), and each further entry costs about 225 cells after synthesis.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
