@@ -90,9 +90,11 @@ module iocu_data_path
   localparam int PULL_QUEUE_DEPTH = 4;
   localparam int BEAT_QUEUE_DEPTH = 4;
   localparam int WRITE_QUEUE_DEPTH = 4;
-  // Eight lines, so that up to ten writes issued in consecutive cycles find
-  // room while the engine takes one line every four cycles
-  localparam int COMMAND_QUEUE_DEPTH = 8;
+  // A place for every tracker entry, so that a freed ID never waits for room
+  // while the engine takes one line every four cycles
+  localparam int COMMAND_QUEUE_DEPTH = TRACKER_DEPTH;
+  localparam int COMMAND_INDEX_WIDTH = $clog2(COMMAND_QUEUE_DEPTH);
+  localparam int COMMAND_COUNT_WIDTH = $clog2(COMMAND_QUEUE_DEPTH + 1);
 
   // SRAM ports
   logic                  return_read_enable;
@@ -539,13 +541,21 @@ module iocu_data_path
   logic [COMMAND_QUEUE_DEPTH-1:0][SLOT_WIDTH-1:0]      command_slot;
   logic [COMMAND_QUEUE_DEPTH-1:0]                      command_use_slot;
   logic [COMMAND_QUEUE_DEPTH-1:0]                      command_use_buffer;
-  logic [2:0]                                          command_head;
-  logic [2:0]                                          command_tail;
-  logic [3:0]                                          command_count;
+  logic [COMMAND_INDEX_WIDTH-1:0]                      command_head;
+  logic [COMMAND_INDEX_WIDTH-1:0]                      command_tail;
+  logic [COMMAND_COUNT_WIDTH-1:0]                      command_count;
+
+  function automatic logic [COMMAND_INDEX_WIDTH-1:0] next_command(input logic [COMMAND_INDEX_WIDTH-1:0] index);
+    if (index == COMMAND_INDEX_WIDTH'(COMMAND_QUEUE_DEPTH - 1)) begin
+      next_command = '0;
+    end else begin
+      next_command = index + 1'b1;
+    end
+  endfunction
 
   // A line offered to the AW register now is pushed in the next cycle, after
   // the one that may be pushed in this cycle.
-  assign write_command_room = (command_count + 4'(write_command_valid)) < 4'(COMMAND_QUEUE_DEPTH);
+  assign write_command_room = (command_count + COMMAND_COUNT_WIDTH'(write_command_valid)) < COMMAND_COUNT_WIDTH'(COMMAND_QUEUE_DEPTH);
 
   always_ff @(posedge clk) begin
     if (write_command_valid) begin
@@ -563,12 +573,12 @@ module iocu_data_path
       command_count <= '0;
     end else begin
       if (write_command_valid) begin
-        command_tail <= command_tail + 1'b1;
+        command_tail <= next_command(command_tail);
       end
       if (engine_accept) begin
-        command_head <= command_head + 1'b1;
+        command_head <= next_command(command_head);
       end
-      command_count <= command_count + 4'(write_command_valid) - 4'(engine_accept);
+      command_count <= command_count + COMMAND_COUNT_WIDTH'(write_command_valid) - COMMAND_COUNT_WIDTH'(engine_accept);
     end
   end
 
