@@ -480,8 +480,12 @@ class iocu_core_model;
     end
 
     // pulled data
+    // One simulator calls a function in the arm of a wide conditional that is
+    // not taken, which would move the random stream, so an if draws the beat.
     data_valid = 0;
-    data_out = garbage ? rng.beat() : '0;
+    data_out = '0;
+    if (garbage)
+      data_out = rng.beat();
     if (beat_plan.exists(now + 1)) begin
       data_valid = 1;
       data_out = beat_plan[now + 1];

@@ -185,9 +185,17 @@ class iocu_mem_model;
       for (int cycle = start + 1; cycle < start + round_trip; cycle++)
         if (!slot_id.exists(cycle))
           candidates.push_back(cycle);
-      candidates.shuffle();
-      for (int i = 0; i < 3; i++)
+      // three distinct cycles drawn from the model's own generator, since
+      // shuffle() draws from the simulator's
+      for (int i = 0; i < 3; i++) begin
+        int pick;
+        int swap;
+        pick = i + rng.below(candidates.size() - i);
+        swap = candidates[i];
+        candidates[i] = candidates[pick];
+        candidates[pick] = swap;
         cycles[i] = candidates[i];
+      end
       // beats of one ID stay in order
       for (int i = 0; i < 3; i++)
         for (int j = 0; j < 2 - i; j++)

@@ -29,8 +29,13 @@ class iocu_random;
     return below(100) < percent;
   endfunction
 
+  // the order in which a concatenation calls its functions is free
   function beat_t beat();
-    return {next64(), next64()};
+    bit [63:0] high;
+    bit [63:0] low;
+    high = next64();
+    low = next64();
+    return {high, low};
   endfunction
 
   function line_t line();

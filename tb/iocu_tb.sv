@@ -2768,8 +2768,15 @@ module iocu_tb;
       end
       if (draw.chance(50))
         void'(ports[0].config_read(REG_ID));
-      if (draw.chance(30))
-        void'(ports[draw.below(PORTS)].read(40'h44_0000_0000 + 40'(step) * 40'h40, draw.range(0, 3), -1, 4, draw.chance(50) ? 0 : 2));
+      if (draw.chance(30)) begin
+        int port;
+        int len;
+        int burst_type;
+        port = draw.below(PORTS);
+        len = draw.range(0, 3);
+        burst_type = draw.chance(50) ? 0 : 2;
+        void'(ports[port].read(40'h44_0000_0000 + 40'(step) * 40'h40, len, -1, 4, burst_type));
+      end
       if (draw.chance(25)) begin
         iocu_dma_burst long_burst;
         int port = draw.below(PORTS);
