@@ -444,6 +444,7 @@ class iocu_core_model;
       if (credits_returned >= CORE_CREDITS && ungranted.size() != 0) begin
         iocu_core_request granted = ungranted.pop_front();
         granted.granted = now;
+        score.core_granted(now, id, granted);
       end
       credits++;
       credits_returned++;

@@ -228,6 +228,7 @@ class iocu_mem_model;
     bit aw_taken = awvalid && awready;
     bit ar_new = arvalid && !ar_waiting;
     bit aw_new = awvalid && !aw_waiting;
+    int freed;
     ar_waiting = arvalid && !arready;
     aw_waiting = awvalid && !awready;
 
@@ -248,6 +249,8 @@ class iocu_mem_model;
     if (ar_new && aw_new)
       fail($sformatf("mem_arvalid and mem_awvalid rise in the same cycle (IDs %0d and %0d); at most one access starts in a cycle",
                      arid, awid));
+    score.judge_reuse(now, ar_new, arid, aw_new, awid);
+    freed = -1;
 
     // beats and responses of this cycle
     if (rvalid) begin
@@ -259,6 +262,7 @@ class iocu_mem_model;
         record_trip(0, now - issue_cycle[rid]);
         outstanding[rid] = 0;
         free_cycle[rid] = now;
+        freed = int'(rid);
         lines_done++;
         reads_done++;
       end
@@ -274,9 +278,13 @@ class iocu_mem_model;
       record_trip(1, now - issue_cycle[bid]);
       outstanding[bid] = 0;
       free_cycle[bid] = now;
+      if (freed < 0)
+        freed = int'(bid);
       lines_done++;
       writes_done++;
     end
+    if (freed >= 0)
+      score.mem_id_freed(now, freed, ar_waiting || aw_waiting);
 
     // address handshakes
     if (ar_taken) begin

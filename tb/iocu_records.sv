@@ -75,6 +75,7 @@ class iocu_txn;
   int pull_cycle = -1;
   line_t supplied = 0;
   bit fill_pending = 0;
+  int fill_start = -1;
   line_t fill_data = 0;
 
   // memory accesses, each under the ID of a tracker entry

@@ -55,6 +55,31 @@ class iocu_ref_model;
   int tag_reuse_pending_fill = 0;
   int room_retries = 0;
 
+  // arbitration fairness, and the writes of the weights that it depends on
+  iocu_grant_checker grants = new();
+  int weight_writes = 0;
+  int weights_changed = -1000;
+
+  // Freed memory IDs, judged in the cycle after: with an access visibly
+  // waiting, the ID of the last read beat, else of the write response, must
+  // be on AR or AW at once. The least cycles from a combined response (or a
+  // done pull) to the address show when an access can first be issued. Where
+  // reuse_fatal is set, the first ID left off after reuse_fatal_misses is
+  // cleared is an error and the rest are counted.
+  bit reuse_fatal = 0;
+  int reuse_fatal_misses = 0;
+  int freed_with_waiting = 0;
+  int freed_left_off = 0;
+  int read_issue_least = NEVER;
+  int write_issue_least = NEVER;
+  int pulled_issue_least = NEVER;
+  int free_id = -1;
+  int free_cycle = 0;
+  bit free_waiting = 0;
+  int free_backlog = 0;
+  localparam int ISSUE_SLACK = 2;
+  localparam int ROW_SLACK = 2;
+
   function new();
     for (int i = 0; i < MAX_DEPTH; i++) begin
       tag_holder[i] = null;
@@ -111,6 +136,10 @@ class iocu_ref_model;
     retry_ctrl = 32'h4008;
     retry_responses = 0;
     failed_responses = 0;
+    grants.step(cycle_now, 1);
+    grants.reset();
+    weight_writes = 0;
+    free_id = -1;
 
     // the cores lose their lines, so memory holds the only copy
     golden.delete();
@@ -221,6 +250,16 @@ class iocu_ref_model;
     int count = 0;
     for (int i = 0; i < MAX_DEPTH; i++)
       if (id_holder[i] != null)
+        count++;
+    return count;
+  endfunction
+
+  // reads of a core that have had their AR handshake and whose fill has not begun
+  function int reads_awaiting_fill(int core);
+    int count = 0;
+    foreach (open_txns[i])
+      if (open_txns[i].source == core && open_txns[i].mem_rd_issued && open_txns[i].fill_start < 0 &&
+          (open_txns[i].cmd == CMD_RD || open_txns[i].cmd == CMD_RDX))
         count++;
     return count;
   endfunction
@@ -373,6 +412,7 @@ class iocu_ref_model;
     iocu_txn still_open[$];
     iocu_txn still_held[$];
     note_contention(now);
+    grants.step(now, 0);
     foreach (pulled_writes[i])
       if (pulled_writes[i].w_last_cycle < 0 || pulled_writes[i].w_last_cycle >= now - 2 * ROOM_SLACK)
         still_held.push_back(pulled_writes[i]);
@@ -473,6 +513,7 @@ class iocu_ref_model;
       t.contended = 0;
       t.snoops++;
       t.last_snoop = now;
+      grants.reentry(now);
     end else begin
       // a tag is free once its transaction has left the snoop slot
       if (open_txn(holder))
@@ -515,10 +556,15 @@ class iocu_ref_model;
         if (t.request == null)
           fail($sformatf("snoop %s of line %h from core %0d, which has no such request outstanding",
                          cmd_name(cmd), line, source));
-        else
+        else begin
           t.request.txn = t;
-      end else
+          grants.core_snoop(now, t.request, busy_line_since(line, t.request.granted));
+        end
+      end else begin
         match_dma_line(now, t);
+        if (t.dma != null)
+          grants.dma_snoop(now, source - CORES, busy_line_since(line, t.dma.handed_in));
+      end
     end
 
     // one transaction per line between snoop and completion
@@ -536,6 +582,21 @@ class iocu_ref_model;
     pipeline.push_back(s);
     for (int c = 0; c < CORES; c++)
       cores[c].on_snoop(s);
+  endfunction
+
+  // A new transaction may have waited behind the one before it on its line
+  // when that one had not completed a few cycles before the grant or the
+  // hand-in, which is all the pins show of the wait.
+  function bit busy_line_since(laddr_t line, int since);
+    iocu_txn owner;
+    if (!line_owner.exists(line))
+      return 0;
+    owner = line_owner[line];
+    return !owner.complete || owner.complete_cycle >= since - 2;
+  endfunction
+
+  function void core_granted(int now, int core, iocu_core_request granted);
+    grants.core_grant(now, core, granted, core_weight, dma_weight, weight_writes, weights_changed);
   endfunction
 
   function void match_dma_line(int now, iocu_txn t);
@@ -752,6 +813,7 @@ class iocu_ref_model;
       if (now <= t.response_cycle)
         fail($sformatf("fill of %s starts in cycle %0d, not after its combined response in cycle %0d", t.describe(), now, t.response_cycle));
       fill_txn = t;
+      t.fill_start = now;
       fill_beat = 0;
       fill_received = 0;
       fill_wait[t.line] = now - t.response_cycle;
@@ -825,6 +887,8 @@ class iocu_ref_model;
     t.mem_rd_issued = 1;
     t.mem_rd_expected = 1;
     t.row_start = now;
+    if (t.committed && now - t.response_cycle < read_issue_least)
+      read_issue_least = now - t.response_cycle;
     take_id(now, id, t, line);
   endfunction
 
@@ -863,7 +927,79 @@ class iocu_ref_model;
     if (t.kind == KIND_INTERVENTION && (t.pull_pending || t.pull_cycle >= now))
       fail($sformatf("memory write of %s before its pull", t.describe()));
     t.mem_wr_issued = 1;
+    if (t.kind == KIND_INTERVENTION && t.pull_cycle >= 0) begin
+      if (now - pull_done_cycle(t) < pulled_issue_least)
+        pulled_issue_least = now - pull_done_cycle(t);
+    end else if (t.committed && now - t.response_cycle < write_issue_least)
+      write_issue_least = now - t.response_cycle;
     take_id(now, id, t, line);
+  endfunction
+
+  function int pull_done_cycle(iocu_txn t);
+    return t.pull_cycle + PULL_LATENCY + 3;
+  endfunction
+
+  // An access waits as far as the pins show when it has been ready for at
+  // least the least issue time, and for a read when no pull into a return
+  // row waits and a row is free. A write waits whatever W data of earlier
+  // writes is still to come, because its address never waits for that data.
+  function bit access_waiting(int now);
+    bit reads_held = 0;
+    bit read_ready = 0;
+    bit write_ready = 0;
+    foreach (open_txns[i]) begin
+      iocu_txn t = open_txns[i];
+      if (t.committed && t.kind == KIND_INTERVENTION && t.pull_pending &&
+          (t.cmd == CMD_RD || t.cmd == CMD_RDX || t.cmd == CMD_DMA_RD))
+        reads_held = 1;
+      if (t.committed && t.kind == KIND_MEMORY && t.mem_rd_expected && !t.mem_rd_issued && read_issue_least != NEVER &&
+          t.response_cycle + read_issue_least + ISSUE_SLACK <= now + 1)
+        read_ready = 1;
+      if (t.committed && t.mem_wr_expected && !t.mem_wr_issued) begin
+        if (t.kind == KIND_INTERVENTION) begin
+          if (!t.pull_pending && t.pull_cycle >= 0 && pulled_issue_least != NEVER &&
+              pull_done_cycle(t) + pulled_issue_least + ISSUE_SLACK <= now + 1)
+            write_ready = 1;
+        end else if (write_issue_least != NEVER && t.response_cycle + write_issue_least + ISSUE_SLACK <= now + 1)
+          write_ready = 1;
+      end
+    end
+    if (read_ready && !reads_held && rows_in_use(now) + ROW_SLACK <= RETURN_ROWS)
+      return 1;
+    return write_ready;
+  endfunction
+
+  // lines whose AW has been at the pins and whose last W beat has not
+  function int writes_without_data();
+    int count = 0;
+    foreach (open_txns[i])
+      if (open_txns[i].mem_wr_issued && !open_txns[i].mem_wr_data_seen)
+        count++;
+    return count;
+  endfunction
+
+  // the ID that a last read beat, else a write response, freed in this cycle;
+  // an address channel still waiting for its handshake takes no new access
+  function void mem_id_freed(int now, int id, bit channel_waiting);
+    free_id = id;
+    free_cycle = now;
+    free_waiting = !channel_waiting && access_waiting(now);
+    free_backlog = writes_without_data();
+  endfunction
+
+  function void judge_reuse(int now, bit ar_new, int arid, bit aw_new, int awid);
+    if (free_id >= 0 && free_cycle == now - 1 && free_waiting) begin
+      freed_with_waiting++;
+      if (!(ar_new && arid == free_id) && !(aw_new && awid == free_id)) begin
+        freed_left_off++;
+        if (reuse_fatal)
+          reuse_fatal_misses++;
+        if (reuse_fatal && reuse_fatal_misses == 1)
+          fail($sformatf("memory ID %0d was freed in cycle %0d while an access waited, and is not on AR or AW in the next cycle (AR %0b ID %0d, AW %0b ID %0d, %0d write lines without their W data)",
+                         free_id, now - 1, ar_new, arid, aw_new, awid, free_backlog));
+      end
+    end
+    free_id = -1;
   endfunction
 
   function void mem_w_line(int now, int id, laddr_t line, line_t data, mask_t strobes, int last_beat);
@@ -969,6 +1105,8 @@ class iocu_ref_model;
     b.issue_cycle = now;
     order = write_order[port];
     order.items.push_back(b);
+    if (weight_write(port, b))
+      weight_writes++;
     foreach (b.lines[i]) begin
       bit [37:0] key = {4'(port), b.lines[i].line};
       iocu_line_queue waiting;
@@ -996,6 +1134,10 @@ class iocu_ref_model;
       if (current.w_left == 0 && b.addressed)
         current.handed_in = now;
     end
+  endfunction
+
+  function bit weight_write(int port, iocu_dma_burst b);
+    return port == 0 && b.in_window && (b.addr[11:0] == 12'(REG_CORE_WEIGHT) || b.addr[11:0] == 12'(REG_DMA_WEIGHT));
   endfunction
 
   function bit [1:0] window_code(int port, iocu_dma_burst b);
@@ -1137,6 +1279,10 @@ class iocu_ref_model;
       code = window_code(port, b);
       if (code == AXI_OKAY)
         write_register(int'(b.addr[11:0]), b.wdata[0][31:0], b.wstrb[0][3:0]);
+      if (weight_write(port, b)) begin
+        weight_writes--;
+        weights_changed = now;
+      end
     end else if (!b.supported)
       code = AXI_SLVERR;
     else begin
@@ -1201,6 +1347,7 @@ class iocu_ref_model;
   endfunction
 
   function void final_check();
+    grants.step(cycle_now, 1);
     foreach (open_txns[i])
       fail($sformatf("at the end %s is still open (committed %0b %s, complete %0b, fill %0b, pull %0b, memory read %0b/%0b/%0b, memory write %0b/%0b/%0b)",
                      open_txns[i].describe(), open_txns[i].committed, kind_name(open_txns[i].kind), open_txns[i].complete,

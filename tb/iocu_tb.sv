@@ -758,6 +758,7 @@ module iocu_tb;
     case_name = name;
     case_errors = error_count;
     cases_run = {cases_run, " ", name};
+    score.grants.start_case();
     $display("RUN case %s starts in cycle %0d", name, cycle);
   endfunction
 
@@ -876,6 +877,9 @@ module iocu_tb;
              score.commits, score.pulls, score.conversions, score.retry_responses, score.failed_responses,
              memory.lines_done, memory.reads_done, memory.writes_done);
     $display("RUN combined responses by command:%s", score.outcome_table());
+    $display("RUN grants of cores with a request buffered: %s", score.grants.run_summary());
+    $display("RUN memory IDs freed while an access waited: %0d, left off AR and AW in the next cycle: %0d",
+             score.freed_with_waiting, score.freed_left_off);
     if (test_name == "reset")
       shift_mode_clocking();
     finish_run_now();
@@ -1031,7 +1035,10 @@ module iocu_tb;
 
     case (test_name)
       "workload": run_throughput(3 * tracker_depth, "mem_cycles_per_line", 1);
-      "limit": run_throughput(4 * tracker_depth - 1, "mem_cycles_per_line_at_limit", 0);
+      "limit": begin
+        run_throughput(4 * tracker_depth - 1, "mem_cycles_per_line_at_limit", 0);
+        id_reuse_case();
+      end
       "reset": run_reset();
       "config": run_config();
       "retry": run_retry();
@@ -1039,6 +1046,10 @@ module iocu_tb;
       "review": run_review();
       "stress": run_stress();
       "random": run_random();
+      "fairness": fairness_case();
+      "id_reuse": id_reuse_case();
+      "core_alone": run_core_alone();
+      "read_rate": run_read_rate();
       "shift_power": begin
         run_shift_power();
         finish_run_now();
@@ -2724,6 +2735,222 @@ module iocu_tb;
     case_end();
 
     run_model_cases();
+    fairness_case();
+  endtask
+
+  // ------------------------------------------------------------------
+  // fairness, reuse of freed IDs, and the read rate measurements
+
+  int fresh_lines = 0;
+
+  function automatic laddr_t fresh_line();
+    fresh_lines++;
+    return 34'h0100_0000 + laddr_t'(fresh_lines);
+  endfunction
+
+  // a core that holds a credit sends a read of a new line
+  function automatic iocu_core_request keep_reading(int core, int cmd = CMD_RD);
+    if (cores[core].directed.size() != 0)
+      return null;
+    return cores[core].queue_request(fresh_line(), cmd);
+  endfunction
+
+  function automatic bit all_completed(iocu_core_request requests[$]);
+    foreach (requests[i])
+      if (requests[i].done_cycle < 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // Core 0 reads 20 lines whose memory data takes 400 cycles, so it owes
+  // many fills while its next request waits, and cores 1 to 7 request in
+  // every cycle that they can. Every weight is 0, so core 0 must be granted
+  // at least once in every eight grants of the others.
+  task automatic fairness_case();
+    iocu_core_request reads[$];
+    int waited = 0;
+    case_start("fairness_core_owing_fills");
+    memory.round_trip = 400;
+    config_write(REG_CORE_WEIGHT, 32'h0);
+    config_write(REG_DMA_WEIGHT, 32'h0);
+    for (int i = 0; i < 20; i++)
+      reads.push_back(cores[0].queue_request(fresh_line(), CMD_RD));
+    while (!all_completed(reads) && waited < 20000) begin
+      for (int c = 1; c < CORES; c++)
+        void'(keep_reading(c));
+      @(negedge core_clk);
+      waited++;
+    end
+    wait_idle(2000, "fairness drain");
+    $display("RUN fairness: %0d cycles for core 0's 20 reads; %s", waited, score.grants.case_summary(0));
+    config_write(REG_DMA_WEIGHT, 32'h3);
+    memory.round_trip = 24;
+    if (!all_completed(reads))
+      fail("fairness: core 0's 20 reads did not complete");
+    case_end(score.grants.case_records[0].judged > 0, "no interval between two grants of core 0 was judged");
+  endtask
+
+  // Six cores read (a fifth of them RDX, stored to and evicted later) and six
+  // DMA ports keep five 4-line write bursts each outstanding, at a round
+  // trip of 4 cycles per entry less one. Every ID must then carry a line in
+  // every period of R + 1 cycles, and a freed ID must go out at once.
+  task automatic id_reuse_case();
+    int round_trip = 4 * tracker_depth - 1;
+    int warmup = 2000;
+    int window = (3072 + round_trip) / (round_trip + 1) * (round_trip + 1);
+    int readers[6] = '{0, 1, 2, 4, 6, 7};
+    int sent[CORES];
+    int written[PORTS];
+    iocu_core_request owned[$];
+    int owner[$];
+    int lines;
+    int needed;
+    int freed_before;
+    int left_off_before;
+    case_start("freed_ids_reused_with_writes_waiting");
+    memory.round_trip = round_trip;
+    score.reuse_fatal = 1;
+    for (int c = 0; c < CORES; c++)
+      sent[c] = 0;
+    for (int p = 0; p < PORTS; p++)
+      written[p] = 0;
+    freed_before = score.freed_with_waiting;
+    left_off_before = score.freed_left_off;
+    score.reuse_fatal_misses = 0;
+    for (int i = 0; i < warmup + window; i++) begin
+      if (i == warmup)
+        memory.clear_counts();
+      foreach (readers[k]) begin
+        int c = readers[k];
+        iocu_core_request r = keep_reading(c, sent[c] % 5 == 4 ? CMD_RDX : CMD_RD);
+        if (r != null) begin
+          sent[c]++;
+          if (r.cmd == CMD_RDX) begin
+            owned.push_back(r);
+            owner.push_back(c);
+          end
+        end
+      end
+
+      // an owned line is stored to after its fill and written back later
+      while (owned.size() != 0 && owned[0].done_cycle >= 0 && owned[0].done_cycle + 64 <= cycle) begin
+        iocu_core_request r = owned.pop_front();
+        int c = owner.pop_front();
+        cores[c].store(r.line);
+        cores[c].evict(r.line);
+      end
+
+      for (int p = 0; p < PORTS; p++)
+        while (ports[p].outstanding(1) < 5) begin
+          iocu_dma_burst b = ports[p].write(40'h48_0000_0000 + 40'(p) * 40'h0100_0000 + 40'(written[p]) * 40'h100, 15);
+          ports[p].send_write(b);
+          written[p]++;
+        end
+      @(negedge core_clk);
+    end
+    lines = memory.accesses;
+    needed = window / 4;
+    score.reuse_fatal = 0;
+    $display("RUN id_reuse: round trip %0d, %0d lines had their address handshake in %0d cycles (%0d periods of %0d), %0d needed",
+             round_trip, lines, window, window / (round_trip + 1), round_trip + 1, needed);
+    $display("RUN id_reuse: %0d IDs freed while an access waited, %0d of them left off AR and AW in the next cycle",
+             score.freed_with_waiting - freed_before, score.freed_left_off - left_off_before);
+    $display("RUN id_reuse: %0d reads and %0d DMA write bursts sent", memory.reads_done, written[0] + written[1] + written[2] +
+             written[3] + written[4] + written[5]);
+    wait_idle(8000, "id reuse drain");
+    memory.round_trip = 24;
+    case_end(lines >= needed && score.freed_left_off == left_off_before,
+             $sformatf("%0d lines in %0d cycles (%0d needed), %0d freed IDs left off while an access waited", lines, window,
+                       needed, score.freed_left_off - left_off_before));
+  endtask
+
+  // One core alone reads new lines. The figure is the most reads that have
+  // had their AR handshake and whose fill has not begun, at once.
+  task automatic run_core_alone();
+    int round_trip = 110;
+    int warmup = 1000;
+    int window = 4000;
+    int most = 0;
+    int completed_start;
+    real per_line;
+    void'($value$plusargs("round_trip=%d", round_trip));
+    case_start("core_alone_reads");
+    memory.round_trip = round_trip;
+    for (int i = 0; i < warmup + window; i++) begin
+      if (i == warmup)
+        completed_start = cores[0].completed;
+      void'(keep_reading(0));
+      @(negedge core_clk);
+      if (score.reads_awaiting_fill(0) > most)
+        most = score.reads_awaiting_fill(0);
+    end
+    per_line = real'(window) / real'(cores[0].completed - completed_start);
+    $display("RUN core_alone: round trip %0d, %0d reads completed in %0d cycles", round_trip,
+             cores[0].completed - completed_start, window);
+    $display("FIGURE core_alone_reads_awaiting_fill %0d", most);
+    $display("FIGURE core_alone_cycles_per_line %0.3f", per_line);
+    case_end();
+  endtask
+
+  // Every core reads new lines at a round trip of 4 cycles per entry less
+  // one, with no DMA traffic, so the return rows carry every line.
+  task automatic run_read_rate();
+    int round_trip = 4 * tracker_depth - 1;
+    int warmup = 1500;
+    int window = (3072 + round_trip) / (round_trip + 1) * (round_trip + 1);
+    int lines_start;
+    longint rows_sum = 0;
+    int rows_most = 0;
+    iocu_core_request requests[$];
+    int lives = 0;
+    longint after_beat_sum = 0;
+    longint after_ar_sum = 0;
+    int after_beat_most = 0;
+    int after_ar_most = 0;
+    void'($value$plusargs("round_trip=%d", round_trip));
+    case_start("read_rate_all_cores");
+    memory.round_trip = round_trip;
+    for (int i = 0; i < warmup + window; i++) begin
+      if (i == warmup)
+        lines_start = memory.lines_done;
+      for (int c = 0; c < CORES; c++) begin
+        iocu_core_request r = keep_reading(c);
+        if (r != null && i >= warmup)
+          requests.push_back(r);
+      end
+      @(negedge core_clk);
+      if (i >= warmup) begin
+        rows_sum += score.rows_in_use(cycle - 1);
+        if (score.rows_in_use(cycle - 1) > rows_most)
+          rows_most = score.rows_in_use(cycle - 1);
+      end
+    end
+    $display("RUN read_rate: round trip %0d, %0d lines in %0d cycles (%0d periods of %0d)", round_trip,
+             memory.lines_done - lines_start, window, window / (round_trip + 1), round_trip + 1);
+    $display("FIGURE read_cycles_per_line %0.3f", real'(window) / real'(memory.lines_done - lines_start));
+    wait_idle(8000, "read rate drain");
+
+    // rows of the reads sent in the window, from the last memory beat and from the AR handshake
+    foreach (requests[i]) begin
+      iocu_txn t = requests[i].txn;
+      if (t == null || t.row_end < 0 || t.mem_beat_cycle[3] < 0)
+        continue;
+      lives++;
+      after_beat_sum += t.row_end - t.mem_beat_cycle[3];
+      after_ar_sum += t.row_end - t.row_start;
+      if (t.row_end - t.mem_beat_cycle[3] > after_beat_most)
+        after_beat_most = t.row_end - t.mem_beat_cycle[3];
+      if (t.row_end - t.row_start > after_ar_most)
+        after_ar_most = t.row_end - t.row_start;
+    end
+    $display("RUN read_rate: %0d rows; from the last memory beat to the last fill beat %0.1f cycles on average, at most %0d; from the AR handshake %0.1f, at most %0d",
+             lives, real'(after_beat_sum) / lives, after_beat_most, real'(after_ar_sum) / lives, after_ar_most);
+    $display("RUN read_rate: lines between their AR handshake and their last fill beat %0.1f on average, at most %0d",
+             real'(rows_sum) / window, rows_most);
+    $display("FIGURE read_row_life_after_last_beat %0.1f", real'(after_beat_sum) / lives);
+    $display("FIGURE read_row_life_from_ar %0.1f", real'(after_ar_sum) / lives);
+    $display("FIGURE read_rows_in_use_most %0d", rows_most);
+    case_end();
   endtask
 
   // ------------------------------------------------------------------

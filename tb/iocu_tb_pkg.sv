@@ -175,6 +175,7 @@ package iocu_tb_pkg;
 
   `include "iocu_random.sv"
   `include "iocu_records.sv"
+  `include "iocu_grant_checker.sv"
   `include "iocu_ref_model.sv"
   `include "iocu_core_model.sv"
   `include "iocu_dma_master.sv"
