@@ -51,7 +51,7 @@ port-search-time:
 # Everything that CI runs. The audit of signoff --early takes most of the
 # time, so it starts as soon as the placed layout exists, and the bench and
 # the other checks run beside it, one after another.
-CI_CHECKS = bench bench-scan-en-fails check check-floorplan check-floorplan-fails check-scan check-scan-fails \
+CI_CHECKS = bench bench-scan-en-fails bench-id-reuse check check-floorplan check-floorplan-fails check-scan check-scan-fails \
 	equivalence-place shift-sim shift-sim-fails shift-sim-scan-en-fails xsim xsim-fails
 
 ci:

@@ -275,6 +275,34 @@ bench-scan-en-fails:
 	$(call bench_scan_en_low,reset)
 	$(call bench_scan_en_low,shift_power)
 
+# One bench run with the RTL at another tracker depth. The depth is a
+# parameter of the package, so a copy of the package with that depth is
+# written to the build folder and read in place of rtl/iocu_pkg.sv, and the
+# bench is given the same depth. The run passes when its last line is
+# BENCH PASS.
+BENCH_DEPTH ?= 32
+BENCH_TEST  ?= id_reuse
+BENCH_ARGS  ?=
+BENCH_NAME  ?= $(BENCH_TEST)
+DEPTH_WORK   = $(BENCH_WORK)/depth_$(BENCH_DEPTH)
+DEPTH_LOG    = $(DEPTH_WORK)/$(BENCH_NAME).log
+
+.PHONY: bench-depth bench-id-reuse
+
+bench-depth:
+	mkdir -p $(DEPTH_WORK)
+	sed -E 's/^( *parameter int TRACKER_DEPTH = )[0-9]+;/\1$(BENCH_DEPTH);/' $(IOCU_ROOT)/rtl/iocu_pkg.sv > $(DEPTH_WORK)/iocu_pkg.sv
+	grep -q '^ *parameter int TRACKER_DEPTH = $(BENCH_DEPTH);' $(DEPTH_WORK)/iocu_pkg.sv
+	$(call simulate,iocu_tb,$(DEPTH_LOG),-f tb/models/models.f $(DEPTH_WORK)/iocu_pkg.sv \
+	  $(filter-out rtl/iocu_pkg.sv,$(RTL_SOURCES)) -f tb/iocu_tb.f +test=$(BENCH_TEST) +tracker_depth=$(BENCH_DEPTH) $(BENCH_ARGS)) \
+	  || { tail -5 $(DEPTH_LOG); exit 1; }
+	grep -E '^(CASE|FIGURE)' $(DEPTH_LOG)
+	tail -1 $(DEPTH_LOG) | grep -qx 'BENCH PASS' || { grep -m 5 '^ERROR' $(DEPTH_LOG); tail -1 $(DEPTH_LOG); exit 1; }
+
+# Reuse of freed IDs at depth 32, the longest round trip that the RTL takes
+bench-id-reuse:
+	$(MAKE) bench-depth BENCH_DEPTH=32 BENCH_TEST=id_reuse
+
 # Control outputs known after reset, on the RTL and the synthesized netlist
 XSIM_WORK = $(FLOW_WORK)/xsim
 
