@@ -471,7 +471,9 @@ offset    name            access reset          fields
 Arbitration is round-robin over the eight cores and the DMA queue, in that
 order, and a requester keeps the grant for up to its weight + 1 consecutive
 grants while it keeps requesting. A transaction that waited behind another on
-its line, or that was retried, re-enters ahead of new requests. So a requester
+its line, or that was retried, re-enters ahead of new requests. While the
+block lacks free snoop slots for the requester whose turn it is, it grants no
+new request, and that requester keeps its turn. So a requester
 that keeps requesting is granted at least once in every sum of the other
 requesters' turns, plus the re-entering transactions in that time.
 

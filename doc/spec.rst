@@ -210,8 +210,8 @@ ready for memory are taken round-robin, reads and writes separately.
 A read is issued when a tracker entry and a return row are free. The AR
 register is loaded with the entry's number as ID, the line address from the
 slot, and the row is written into the entry so that the beats find it. A write
-is issued when an entry is free and the write engine's queue of four lines has
-room. The engine then reads the line's beats, merges them and sends them in the
+is issued when an entry is free, and takes a place in the write engine's
+queue. The engine then reads the line's beats, merges them and sends them in the
 order of the AW handshakes, so the address of a write never waits for the data
 of the write before it.
 
@@ -233,7 +233,10 @@ if one is waiting and a write otherwise. The ID comes from the last read beat
 at the pins, else from the write response at the pins, else from the pool
 (lowest first). Because every access is issued in a cycle of its own, accesses
 with the same round trip also free their IDs in cycles of their own, so one
-waiting access is enough to reuse every freed ID at once.
+waiting access is enough to reuse every freed ID at once. A write also needs
+a place in the write engine's queue, which the engine empties at one line
+every four cycles. A line stays there only while its ID is taken and its W
+data has not started, so a queue of ``TRACKER_DEPTH`` lines always has room.
 
 Admission and limits
 ~~~~~~~~~~~~~~~~~~~~
@@ -242,7 +245,11 @@ The arbiter grants a new request only while at least four slots are free that
 the request could be given (for a core, slots that are not held for one of its
 fills). The flags are registered one cycle before the grant that uses them, so
 four covers the request itself and the three granted in the cycles before it,
-which may still take slots. Every granted request therefore finds a slot.
+which may still take slots. Every granted request therefore finds a slot. Only
+the flag of the round-robin winner is read: while it is low, no new request is
+granted, and the winner keeps its turn. A core that owes many fills therefore
+waits for its slots in turn instead of being passed over until its fills have
+left.
 
 A DMA port may hold at most ``READ_CAP`` read lines that have been handed to the
 DMA queue and whose data it has not yet sent. A master that holds RREADY low
