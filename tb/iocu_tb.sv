@@ -2833,9 +2833,14 @@ module iocu_tb;
       end
 
       // an owned line is stored to after its fill and written back later
-      while (owned.size() != 0 && owned[0].done_cycle >= 0 && owned[0].done_cycle + 64 <= cycle) begin
-        iocu_core_request r = owned.pop_front();
-        int c = owner.pop_front();
+      // (nested, because coverage builds evaluate every term of a condition)
+      while (owned.size() != 0) begin
+        iocu_core_request r;
+        int c;
+        if (owned[0].done_cycle < 0 || owned[0].done_cycle + 64 > cycle)
+          break;
+        r = owned.pop_front();
+        c = owner.pop_front();
         cores[c].store(r.line);
         cores[c].evict(r.line);
       end
