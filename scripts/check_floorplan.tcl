@@ -358,8 +358,8 @@ verdict slvt_share [expr {$counted > 0 && $share <= 35.0}] \
 # Scan: every flop but the reset synchronizer's is SDFH with SE on scan_en,
 # and DFFHQx4 is barred
 # SE may reach scan_en through the buffer and inverter tree that repair
-# builds, clock inverters (CKINVDC) included; it must see scan_en itself, not
-# its complement
+# builds, the kit's hold buffers (HB*) and clock inverters (CKINVDC) included;
+# it must see scan_en itself, not its complement
 set scan_enable [[$block findBTerm scan_en] getNet]
 set scan_enable_polarity [dict create [$scan_enable getName] 1]
 proc scan_enable_polarity {net} {
@@ -374,8 +374,8 @@ proc scan_enable_polarity {net} {
       set inst [$iterm getInst]
       set master_name [[$inst getMaster] getName]
       set input [$inst findITerm A]
-      if {[regexp {^(BUF|INV|CKINV)} $master_name -> kind] && $input ne "NULL" && [$input getNet] ne "NULL"} {
-        set polarity [expr {[scan_enable_polarity [$input getNet]] * ($kind eq "BUF" ? 1 : -1)}]
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master_name -> kind] && $input ne "NULL" && [$input getNet] ne "NULL"} {
+        set polarity [expr {[scan_enable_polarity [$input getNet]] * ($kind in {BUF HB} ? 1 : -1)}]
       }
       break
     }
