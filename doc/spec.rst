@@ -526,24 +526,21 @@ The testbench's two runs with the RTL at each depth give:
 depth   ``mem_cycles_per_line``  ``mem_cycles_per_line_at_limit``  IDs not reused in the
         (R = 3 x depth)          (R = 4 x depth - 1)               next cycle, at the limit
 ======= ======================== ================================= =========================
-24      3.072                    4.000                             1 of 750
-25      3.047                    4.000                             20 of 750
-26      3.051                    4.021                             1 of 746
-27      3.043                    3.995                             12 of 751
-28      3.122                    4.000                             2 of 748
-29      3.059                    4.000                             3 of 754
-30      3.048                    4.000                             0 of 750
-31      3.057                    4.000                             0 of 752
-32      3.039                    4.000                             0 of 747
+24      3.064                    4.000                             12 of 768
+25      3.067                    4.000                             8 of 750
+26      3.080                    4.000                             1 of 754
+27      3.037                    4.000                             1 of 756
+28      3.060                    4.000                             10 of 756
+29      3.130                    4.000                             7 of 753
+30      3.062                    4.000                             9 of 750
+31      3.120                    4.000                             4 of 775
+32      3.085                    4.000                             5 of 768
 ======= ======================== ================================= =========================
 
-The at-limit figure counts the lines of a 3,000-cycle window, which cuts the
-4 x depth cycle period of each ID at a phase that differs from depth to depth,
-so it moves by about 0.02 either side of 4.0 with no change in the design.
-Counted from the same runs over a whole number of periods (for example
-31 x 96 = 2,976 cycles at depth 24), it is 4.000 at every depth. The few IDs
-that are not reused at once wait for a read held back by a pull into a row or
-find no access waiting. So the tracker has 24 entries (memory IDs 0 to 23), the
+Both runs count lines over a whole number of round-trip periods, so every ID
+counts the same number of times whatever its phase (run r14, RTL of 4796fff).
+The few IDs that are not reused at once find no access waiting. So the tracker
+has 24 entries (memory IDs 0 to 23), the
 depth nearest to the planned cell count, and ``READ_CAP`` is 3.
 
 Flops and cells
@@ -634,7 +631,10 @@ Cells by unit
 The plan's 48,000 placed cells came from its 13,000 flops at about 3.7 cells a
 flop. The layout has 93,539 placed cells (taps and fill aside), 4,461 under the
 limit of 96,000, at depth 24. The figures in this section come from the
-synthesized netlist and the routed layout of run r14 (commit e0afae8).
+synthesized netlist and the routed layout of a trial layout of commit e0afae8
+(run record r14), before the write command queue took a place for every tracker
+entry; the release layout of r14 (commit 866901b) has 75,593 synthesized and
+93,248 placed cells and was not counted by unit.
 
 Synthesis flattens the block, so only flops, clock gates, macros and the clock
 root keep their unit's instance name. We count every other cell with the unit
@@ -922,8 +922,8 @@ snoop slots        16      about 10 cycles from allocation to the issue  3, or 5
                                                                          pulled
 tracker entries    depth   R + 1                                         depth           the
                                                                                          requirement
-return rows        32      R + 1 + d for a read from memory, where d is  26 at depth 24  R + d <=
-                           about 8 cycles from the last beat to the      (R = 95),       127
+return rows        32      R + 1 + d for a read from memory, where d is  31 at depth 24  R + d <=
+                           about 11 cycles from the last beat to the     (R = 95),       116
                            last fill beat or port beat                   reads alone
 intervention slots 16      about 20 cycles from the combined response to 5, and more     RETRY when
                            the last beat read, plus the wait for a       while writes    full
@@ -933,17 +933,24 @@ intervention slots 16      about 20 cycles from the combined response to 5, and 
 The snoop slots also hold transactions that wait behind another on their line,
 that back off after a retry or that wait for an entry, and admission keeps four
 in hand. At one line every four cycles with every line pulled, 16 slots still
-leave seven for these. A core can have at most 12 reads that have left their
-slots and wait for their fills, because stage 4 gives it no slot whose tag one
-of them holds. One core alone therefore reads at most a line every
-(R + 18) / 12 cycles, about 9 at R = 95, and the full rate needs the
+leave seven for these. A core can have at most 15 reads that have left their
+slots and wait for their fills: stage 4 gives it no slot whose tag one of
+them holds while fewer than four would stay free, and its flags are
+registered a cycle ahead, so its own grants in flight are not yet counted.
+One core alone therefore reads at most a line every (R + 33) / 15 cycles,
+about 8.5 at R = 95 (the bench's ``core_alone`` run gave 8.180, 9.390 and
+10.929 cycles a line at R = 90, 110 and 130), and the full rate needs the
 requests of several cores or of the DMA ports.
 
 Return rows hold only reads. With reads alone at the longest round trip
-(R = 4 x depth - 1) they bind from depth 31 on, because 4 x depth + 8 must not
-exceed 4 x 32 = 128. Writes take no row, so a mix of reads and writes moves
-that bound further out. The RTL still takes depths 31 and 32, as the
-requirements allow, and the depth chosen below is far from the bound.
+(R = 4 x depth - 1) they bind from depth 30 on, because a row lives about
+R + 1 + 11 = 4 x depth + 11 cycles, which must not exceed 4 x 32 = 128 at
+one line every four cycles. The bench's ``read_rate`` run (every core reading
+new lines, no writes) gave 4.000 cycles a line at depths 24 and 29, 4.094 at
+30, 4.223 at 31 and 4.339 at 32. Writes take no row, so a mix of reads and
+writes moves that bound further out: both throughput runs give 4.000 at
+every depth. The RTL still takes depths 30 to 32, as the requirements allow,
+and the depth chosen below is far from the bound.
 
 Memory reads and pulled reads also share the write port of the read-return
 buffer, one beat a cycle. Reads alone at one line every four cycles fill it, so

@@ -22,6 +22,7 @@ r10  d9f3e81  sign-off     +50      0        +11.9  56 edges  0     14,091   95,
 r11  adcc4a3  sign-off     +138     0        +11.9  9 edges   0     14,129   95,091
 r12  2a7eb67  sign-off     +138     0        +11.9  9 edges   0     14,129   95,091
 r13  7e78744  audit timing \-       \-       \-     \-        \-    \-       \-
+r14  866901b  sign-off     +133     0        +12.5  10 edges  0     13,955   93,248
 ==== ======== ============ ======== ======== ====== ========= ===== ======== ========
 
 Records: `r01 <r01_first_synthesis.rst>`_ (first synthesis and the tracker
