@@ -25,7 +25,7 @@ name                value   meaning
 ``RESET_CYCLES``    4       cycles after ``core_rst_n`` rises before the block accepts work
 =================== ======= ==============================================================
 
-The RTL takes ``TRACKER_DEPTH`` from 24 to 32, and ``READ_CAP`` is 4 only at 32. From depth 30 on, reads alone at the longest round trip (4 x depth - 1) miss one line every four cycles, because the 32 return rows then bind: 4.094 cycles a line at 30, 4.223 at 31 and 4.339 at 32. A line is 64 bytes and
+The RTL takes ``TRACKER_DEPTH`` from 24 to 32, and ``READ_CAP`` is 4 only at 32. From depth 30 on, reads alone at the longest round trip (4 x depth - 1) miss one line every four cycles, because the 32 return rows then bind: 4.094 cycles a line at 30, 4.223 at 31 and 4.339 at 32. At depth 32 the rows also bind in mixes where reads are most of the lines: about 84% reads at the reset weights gives 4.026. A line is 64 bytes and
 moves as four 128-bit beats. Beat k carries bytes 16k to 16k+15 of the line,
 byte 0 of a beat in bits 7:0. Line addresses are written as address bits 39:6.
 

@@ -233,9 +233,9 @@ if one is waiting and a write otherwise. The ID comes from the last read beat
 at the pins, else from the write response at the pins, else from the pool
 (lowest first). Because every access is issued in a cycle of its own, accesses
 with the same round trip also free their IDs in cycles of their own, so one
-waiting access is enough to reuse every freed ID at once. A write also needs
-a place in the write engine's queue, which the engine empties at one line
-every four cycles. A line stays there only while its ID is taken and its W
+waiting access reuses a freed ID at once, unless it is a read and no return
+row is free. A write also needs a place in the write engine's queue, which
+the engine empties at one line every four cycles. A line stays there only while its ID is taken and its W
 data has not started, so a queue of ``TRACKER_DEPTH`` lines always has room.
 
 Admission and limits
@@ -937,7 +937,7 @@ leave seven for these. A core can have at most 15 reads that have left their
 slots and wait for their fills: stage 4 gives it no slot whose tag one of
 them holds while fewer than four would stay free, and its flags are
 registered a cycle ahead, so its own grants in flight are not yet counted.
-One core alone therefore reads at most a line every (R + 33) / 15 cycles,
+One core alone therefore reads about a line every (R + 32) / 15 cycles,
 about 8.5 at R = 95 (the bench's ``core_alone`` run gave 8.180, 9.390 and
 10.929 cycles a line at R = 90, 110 and 130), and the full rate needs the
 requests of several cores or of the DMA ports.
@@ -948,9 +948,13 @@ R + 1 + 11 = 4 x depth + 11 cycles, which must not exceed 4 x 32 = 128 at
 one line every four cycles. The bench's ``read_rate`` run (every core reading
 new lines, no writes) gave 4.000 cycles a line at depths 24 and 29, 4.094 at
 30, 4.223 at 31 and 4.339 at 32. Writes take no row, so a mix of reads and
-writes moves that bound further out: both throughput runs give 4.000 at
-every depth. The RTL still takes depths 30 to 32, as the requirements allow,
-and the depth chosen below is far from the bound.
+writes moves that bound further out: both throughput runs of the table in
+Tracker depth hold one line every four cycles at every depth. At depth 32 the
+rows also bind in mixes where reads are most of the lines: about 84% reads at
+the reset weights (cores 0 and 2 to 7 reading, each DMA port with five read
+and five write bursts of four lines outstanding) gives 4.026. The RTL still
+takes depths 30 to 32, as the requirements allow, and the depth chosen below
+is far from the bound.
 
 Memory reads and pulled reads also share the write port of the read-return
 buffer, one beat a cycle. Reads alone at one line every four cycles fill it, so

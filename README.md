@@ -108,8 +108,9 @@ Open, each with its figure in `signoff/pending` where it is a row there:
   seed 3 no freed ID went unused while an access waited (759 of 768 reused in
   the next cycle); the lost line has another cause, not yet traced;
 - with reads alone at the longest round trip the return rows bind from depth
-  30 on (4.094 at 30 to 4.339 at 32 cycles a line; specification, section
-  Throughput and entry life);
+  30 on (4.094 at 30 to 4.339 at 32 cycles a line), and at depth 32 also in
+  mixes where reads are most of the lines (about 84% reads at the reset
+  weights gives 4.026; specification, section Throughput and entry life);
 - the cell count after the tree and repair (93,248) is about twice the
   requirement's 48,000 and 752 under the 96,000 limit; the count by unit in
   the specification is of a trial layout of e0afae8, not of r14;
