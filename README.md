@@ -68,7 +68,7 @@ run.
 | bench, mutants, coverage | pass; 85% of 30, 70% of 20; 90% | 16 of 16 bench items, `mutants` and `coverage` passed | r14 |
 | crossings, structure, equiv, LVS, `rtl`, `clocks`, `sdc`, `constrained`, `exceptions` | `signoff` | passed | r14 |
 | hand-off views | LEF, Liberty, netlist, SPEF, SDC, chains, IR maps | built; LEF, model and hand-off SDC checks passed, and each failed on its bad input | r14 |
-| CI | well inside 180 minutes (aim 20) | 3,155 s on a clean clone of 72afcd3 with an empty HOME | r14 |
+| CI | well inside 180 minutes (aim 20) | 3,155 s on a clean clone of 72afcd3 with an empty HOME (r14); 6,024 s on a clean clone of 82a99f3 on a 2.0 GHz Xeon host | r14, CI of 82a99f3 |
 
 ## RTL freeze
 
@@ -114,7 +114,7 @@ Open, each with its figure in `signoff/pending` where it is a row there:
 - the cell count after the tree and repair (93,248) is about twice the
   requirement's 48,000 and 752 under the 96,000 limit; the count by unit in
   the specification is of a trial layout of e0afae8, not of r14;
-- CI takes 53 minutes against the 20-minute aim;
+- CI takes 53 to 100 minutes, by host, against the 20-minute aim;
 - the layout pictures and congestion maps are r12's.
 
 ## Use
@@ -133,7 +133,8 @@ placed DEF beside the rest: the testbench, its mutants and coverage through
 of the placed netlist with the RTL, and the scan shift and reset simulations
 with their bad inputs. On a clean clone of commit 72afcd3 with an empty HOME
 it passed in 53 minutes (3,155 s, run r14), most of them in the `shift`
-audit of `signoff --early`.
+audit of `signoff --early`; on a clean clone of 82a99f3 on a 2.0 GHz Xeon
+host it passed in 100 minutes (6,024 s), again most of them in that audit.
 `make model` runs the protocol models (outside CI; it needs Debian's `rumur`).
 
 `make signoff` rebuilds the design from a clean `build/` to GDS and runs the
